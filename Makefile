@@ -20,8 +20,8 @@ sdc = constraints/jvu_electrical.sdc constraints/$(1)_func.sdc
 channel_views = $(addprefix $(BUILD)/flow-jvu_channel/jvu_channel,.lef _slow.lib _fast.lib _typical.lib)
 corners = slow fast typical
 # files that a block's back-end stages read beyond the functional constraints
-backend_inputs_jvu_top = flow/jvu_top/route_shift.tcl flow/jvu_top/route_detail.tcl constraints/jvu_top_shift.sdc
-backend_inputs_jvu_channel = constraints/jvu_channel_shift.sdc flow/jvu_channel/shift_hold.tcl \
+backend_inputs_jvu_top = flow/jvu_top/balance.tcl flow/jvu_top/route_shift.tcl flow/jvu_top/route_detail.tcl constraints/jvu_top_shift.sdc
+backend_inputs_jvu_channel = constraints/jvu_channel_shift.sdc flow/jvu_channel/shift_hold.tcl flow/jvu_channel/cts_balance.tcl \
 	flow/jvu_channel/route_shift.tcl flow/jvu_channel/route_detail.tcl
 
 # layouts merged into the GDS
@@ -39,10 +39,16 @@ extra_gds_jvu_top = $(BUILD)/flow-jvu_channel/final.gds
 all: place-jvu_channel place-jvu_top
 
 # synthesis
+# Synthesis reads only the top and the source list of the design file, so that a new bench run in it
+# leaves the layouts as they are.
 synth-%:
-	@$(call stage,synth,$*) --inputs $(DESIGNS)/$*.json $(call rtl,$*) flow/kit.tcl flow/synth.tcl flow/$*/setup.tcl \
-		--outputs $(BUILD)/flow-$*/synth.v -- \
-		env BLOCK=$* BUILD=$(BUILD)/flow-$* DESIGN_JSON=$(DESIGNS)/$*.json yosys -c flow/synth.tcl
+	@mkdir -p $(BUILD)/flow-$*
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		json.dump({key: design[key] for key in ("top", "files")}, open(sys.argv[2], "w"), indent=2)' \
+		$(DESIGNS)/$*.json $(BUILD)/flow-$*/synth_design.json
+	@$(call stage,synth,$*) --inputs $(BUILD)/flow-$*/synth_design.json $(call rtl,$*) flow/kit.tcl flow/synth.tcl \
+		flow/$*/setup.tcl --outputs $(BUILD)/flow-$*/synth.v -- \
+		env BLOCK=$* BUILD=$(BUILD)/flow-$* DESIGN_JSON=$(BUILD)/flow-$*/synth_design.json yosys -c flow/synth.tcl
 
 # floorplan, power grid and placement
 floorplan-jvu_channel: synth-jvu_channel

@@ -22,12 +22,15 @@ set core [at_mean_arrival core_clk]
 set ch [at_mean_arrival ch_clk]
 
 # phy link, south edge
+# The PHY launches each read word with the strobe whose copy is ch_clk, so these ports are timed from the
+# clock edge at the ch_clk pin, not from the registers' arrival. Hold repair puts the delay that this needs
+# beside the PHY registers, inside the partition.
 set phy_inputs [get_ports {phy_rd_valid phy_rd_word[*]}]
 set phy_outputs [get_ports {phy_cmd_valid phy_cmd[*] phy_wr_valid phy_wr_word[*]}]
-set_input_delay {*}$ch -max 560 $phy_inputs
-set_input_delay {*}$ch -min 40 $phy_inputs
-set_output_delay {*}$ch -max 500 $phy_outputs
-set_output_delay {*}$ch -min 0 $phy_outputs
+set_input_delay -clock ch_clk -max 560 $phy_inputs
+set_input_delay -clock ch_clk -min 40 $phy_inputs
+set_output_delay -clock ch_clk -max 500 $phy_outputs
+set_output_delay -clock ch_clk -min 0 $phy_outputs
 
 # bank read data, north edge
 # The top's macros launch it 218 ps after their clock (240 ps with the typical-only derate),

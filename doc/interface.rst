@@ -186,6 +186,8 @@ The PHY of each channel is clocked by that channel's ``ch_clk``. A command or a 
 
 A read burst's words arrive back to back on ``phy_rd_valid``, the first ``L`` cycles after the command, where ``L`` is ``CONTROL[5:0]``. The count is from the edge that launches the command to the edge that launches the first word. Read commands leave a partition at least one burst length of ``ch_clk`` cycles apart, so the PHY never holds more than one burst. A write burst's words follow its command in later cycles, in order, with gaps allowed. After a channel reset the PHY discards any partial write burst and may still return words of earlier read bursts, which the partition drops as unexpected.
 
+The PHY launches each read word with the strobe whose copy is ``ch_clkN``, so every PHY port is timed from the edge of ``ch_clkN`` at the port, not from the registers' clock arrival. A read word and ``phy_rd_valid`` change between 40 ps and 560 ps after that edge. Commands and write words must arrive at the port no later than 500 ps before the next edge and must not change before the edge. The partition takes the same numbers at its own ``ch_clk`` pin, and it holds behind its pins the delay that its PHY registers need for hold, so the top adds no hold delay between a PHY port and the partition. The ``ch_clk`` insertion from the partition pin is limited to 350 ps for the same reason.
+
 A word carries two (72,64) SEC-DED codewords: data ``[63:0]`` with check bits ``[135:128]``, and data ``[127:64]`` with check bits ``[143:136]``. The code is a Hsiao code. Data bit ``i`` of a half (0 to 55) has as its column the ``i``-th of the 56 eight-bit values of weight 3 in ascending numeric order, and data bits 56 to 63 have the first eight values of weight 5 in ascending order. Check bit ``j`` is the XOR of the data bits whose column has bit ``j`` set. On reading, the syndrome is the received check bits XOR the check bits computed from the received data. A zero syndrome is a good word. A syndrome of weight 1 is a check-bit error, and the data is used as it is. A syndrome equal to a data bit's column flips that bit. Every other syndrome is uncorrectable. A word is corrected when either half has a corrected data or check bit, and uncorrectable when either half is, so one word can be both. A missing word is uncorrectable and never corrected.
 
 Partition interface

@@ -166,7 +166,8 @@ result record and ``res_valid``                                 161         283
 
 Only the row stream doubles with two lanes, so the two-lane figure is 256 plus about 27 cycles rather than twice the
 four-lane figure. The plan leaves 39 cycles against the 200-cycle bound and 47 against the 330-cycle bound for the issue
-logic and the result queue.
+logic and the result queue. The design is built with two lanes, so the testbench's longest FRED must take 330 cycles or
+fewer.
 
 FP32 arithmetic
 ---------------
@@ -499,7 +500,8 @@ planned 27,000 cells at about 0.144 um\ :sup:`2` each are 3,900 um\ :sup:`2`, or
 The 54% applies to the routed partition, with its clock trees, scan flops and hold buffers. These added about 4
 points in the first full run, so the core is sized at 49% of the synthesized cell area, with each flop counted as
 its scan twin. The netlist of the RTL freeze has 34,142 cells and 4,695 um\ :sup:`2` counted so, which gives the
-partition outline below. The routed partition then reaches 53.8% (run signoff-channel-f).
+partition outline below, whose 10,052 um\ :sup:`2` is also the limit on the partition's die area. The routed partition
+then reaches 53.8% (run signoff-channel-f).
 
 =============================  ==========================================================================
 dimension                      value
@@ -535,8 +537,11 @@ die height, about 170 um       5 um of port buffers, 84 um of partition, the 42 
 Partitions route signals on M1 to M6 and use only two of every three M6 tracks. The third is left for the die's
 inter-vault bus, and the top also keeps it clear over the partitions. A partition's supply grid ends on M6. The top
 routes signals up to M7 and carries the supply mesh on M7 to M9, fed at supply bumps on a 50 um grid (the pattern is in
-the integration notes, *Jasper-VU integration*). Static IR drop is limited to 3% per rail, with 1.2 mW for each macro.
-Because the drops of the two levels add, the limit is split into 1% inside the partition and 2% for the top.
+the integration notes, *Jasper-VU integration*). Static IR drop is limited to 3% per rail. Because the drops of the two
+levels add, the limit is split into 1% inside the partition and 2% for the top. Each register file macro counts with
+the power that its Liberty model gives on the workload. Its clock pin toggles in every core cycle, which gives about
+2.4 mW at 850 MHz, more than the 1.2 mW that the plan allows for a macro, so the top's drop is judged on the larger
+figure.
 
 Clock trees
 -----------
@@ -547,6 +552,17 @@ that ``core_clk`` skew across both levels is 100 ps or less and insertion delay 
 the south edge directly under its partition's ``ch_clk`` pin, and its insertion delay from that pin is 350 ps or less.
 Skew within a partition's clock domain is 80 ps or less. The planned insertion is 450 to 550 ps on ``core_clk`` and
 about 250 ps on ``ch_clk``.
+
+Skew is the spread of clock arrival over a domain's register and macro clock pins at one corner, with each pin's
+arrival taken midway between its early and late arrival. The 5% OCV is charged in every setup and hold check, so it is
+not counted into skew again. The clock checks print the derated spread, the latest late arrival less the earliest early
+one, beside it for information.
+
+Clock gates hang on the tree at the level that suits their subtree. After the tree is built, each gate is moved to the
+root-tree net whose arrival plus the gate's own subtree delay lands nearest the domain's median arrival, and the few
+registers that the tree builder leaves on trunk nets are moved to a nearby leaf net at the median. The top balances
+the mean arrival at the partitions' registers, from each corner's partition view, against its own registers and macros
+at both SS and FF, after the tree and again on the routed estimate.
 
 Timing budgets
 --------------
@@ -564,8 +580,10 @@ instructions and results, core      590 ps in and out        551 ps each way
 register ring, ``ring_clk``         4.5 ns in and out        about 5.5 ns each way
 ==================================  =======================  =======================================================
 
-Port delays count from the mean clock arrival at the port registers. Outside each port the constraints assume a
-``BUFx4_ASAP7_75t_R`` driver and at least 5 fF of load.
+Port delays count from the mean clock arrival at the port registers, except at the PHY ports, which are timed from the
+edge of ``ch_clkN`` at the port (*Jasper-VU interface*, PHY link). Outside each port the constraints assume a
+``BUFx4_ASAP7_75t_R`` driver and at least 5 fF of load. In scan shift every register of both levels takes ``scan_clk``,
+and every data and scan port is timed against it with 2 ns budgets.
 
 Bank read path
 ~~~~~~~~~~~~~~

@@ -30,3 +30,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline of the frozen netlist at 54% utilization, 111.456 x 90.180 um
+[[goal]]
+figure = "die_area_um2"
+max = 10052

@@ -34,11 +34,13 @@ output_ns = [0.0, 2.0]
 name = ["phy_rd_valid", "phy_rd_word*"]
 modes = ["func"]
 input_ns = [0.040, 0.560]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_cmd*", "phy_wr_valid", "phy_wr_word*"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
+against = "pin"
 
 [[timing.port]]
 name = ["bank_rd0_data*", "bank_rd1_data*"]

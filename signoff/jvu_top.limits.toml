@@ -4,13 +4,13 @@ kit = "asap7"
 cells = 34000
 
 [limits]
+# The top's share of the 3% static IR drop per rail. Each register file macro counts with the power that its Liberty
+# gives on the workload (its clock pin toggles in every core cycle, about 2.4 mW at 850 MHz), which is above the
+# specification's 1.2 mW. A power.macro_mw entry would be added to that figure, so there is none.
 ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
-
-[power]
-macro_mw.fakeram_256x64 = 1.2
 
 [timing]
 max_delay_ns = 1.0
@@ -39,11 +39,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
+# The PHY launches each read word with the strobe whose copy is the channel clock, so its ports are timed from the
+# channel clock's edge at the pin, where the specification limits the channel clock's insertion delay.
 [[timing.port]]
 name = "phy*"
 modes = ["func"]
 input_ns = [0.040, 0.560]
 output_ns = [0.0, 0.500]
+against = "pin"
 
 [[timing.port]]
 name = ["ins_*", "res_*"]
@@ -69,3 +72,7 @@ min = 51.2
 [[goal]]
 figure = "bench_max_pin_to_bank_cycles"
 max = 14
+
+[[goal]]
+figure = "bench_max_fred_cycles"
+max = 330

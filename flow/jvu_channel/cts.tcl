@@ -19,9 +19,25 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree cts_tree
 
+# gated and free sinks balanced
+source flow/jvu_channel/cts_balance.tcl
+foreach pass {1 2} {
+    set moved 0
+    foreach root {core_clock ch_clock} {
+        incr moved [balance_domain $root $cts_balance_reach $cts_balance_step]
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+        break
+    }
+}
+report_clock_tree cts_balanced
+
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+unset_dont_use $cts_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $cts_hold_cells
 
 detailed_placement
 optimize_mirroring

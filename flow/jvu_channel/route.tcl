@@ -14,7 +14,9 @@ report_stage global_route
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+unset_dont_use $cts_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $cts_hold_cells
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt

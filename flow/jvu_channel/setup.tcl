@@ -38,9 +38,15 @@ set scan_band_rows 8
 # clock tree
 set cts_buffer BUFx12_ASAP7_75t_$kit_primary
 set cts_wire_layer M5
+# A clock gate or a stray register moves only for a gain of a step or more, and no farther than the reach (um).
+set cts_balance_step 4.0
+set cts_balance_reach 30
 # The hold margin covers the few picoseconds by which extracted hold reads worse than estimated, and
 # the 4 to 6 ps by which flat timing across both levels reads worse than the partition alone.
 set cts_hold_margin 12
+# Hold repair may use the delay cells, which the PHY inputs need about 180 ps of at SS behind the ch_clk pin.
+set cts_hold_cells [list HB1xp67_ASAP7_75t_$kit_primary HB2xp67_ASAP7_75t_$kit_primary \
+    HB3xp67_ASAP7_75t_$kit_primary HB4xp67_ASAP7_75t_$kit_primary]
 set cts_setup_margin 10
 # Repair keeps slew and capacitance this far (percent) inside their limits, since extracted wires
 # read longer than estimated ones: the first full run ended with 0.342 ns on a 0.32 ns limit.
