@@ -17,10 +17,12 @@ openroad = env BLOCK=$(1) BUILD=$(BUILD)/flow-$(1) openroad -exit -no_init -thre
 rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGNS)/$(1).json"))["files"]))')
 common = flow/kit.tcl flow/open.tcl flow/$(1)/setup.tcl
 sdc = constraints/jvu_electrical.sdc constraints/$(1)_func.sdc
-channel_views = $(addprefix $(BUILD)/flow-jvu_channel/jvu_channel,.lef _slow.lib _fast.lib _typical.lib)
+channel_views = $(addprefix $(BUILD)/flow-jvu_channel/jvu_channel,.lef _slow.lib _fast.lib _typical.lib \
+	_shift_slow.lib _shift_fast.lib _shift_typical.lib _slow.latency _fast.latency _typical.latency)
 corners = slow fast typical
 # files that a block's back-end stages read beyond the functional constraints
-backend_inputs_jvu_top = flow/jvu_top/balance.tcl flow/jvu_top/route_shift.tcl flow/jvu_top/route_detail.tcl constraints/jvu_top_shift.sdc
+backend_inputs_jvu_top = flow/jvu_top/balance.tcl flow/jvu_top/route_shift.tcl flow/jvu_top/route_detail.tcl \
+	constraints/jvu_top_shift.sdc $(channel_views)
 backend_inputs_jvu_channel = constraints/jvu_channel_shift.sdc flow/jvu_channel/shift_hold.tcl flow/jvu_channel/cts_balance.tcl \
 	flow/jvu_channel/route_shift.tcl flow/jvu_channel/route_detail.tcl
 
@@ -97,12 +99,20 @@ final-%: route-%
 # the top can be floorplanned early. make signoff always takes the final database.
 VIEWS_FROM ?= $(if $(wildcard $(BUILD)/flow-jvu_channel/final.odb),final,place)
 views_spef = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/flow-$(1)/final_$(2).spef)
+# Shift views time every pin against scan_clk. The top's flow reads the partition's for its shift hold
+# repair, and the hand-off gives both.
 views-%: $(VIEWS_FROM)-%
 	@for corner in $(corners); do \
 		$(call stage,views-$$corner,$*) --inputs $(BUILD)/flow-$*/$(VIEWS_FROM).odb $(call views_spef,$*,$$corner) \
 			$(call common,$*) constraints/$*_views.sdc $(call sdc,$*) flow/views.tcl \
-			--outputs $(BUILD)/flow-$*/$*_$$corner.lib $(BUILD)/flow-$*/$*.lef -- \
-			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) \
+			--outputs $(BUILD)/flow-$*/$*_$$corner.lib $(BUILD)/flow-$*/$*.lef $(BUILD)/flow-$*/$*_$$corner.latency -- \
+			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) VIEW_MODE=func \
+			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
+		$(call stage,views-shift-$$corner,$*) --inputs $(BUILD)/flow-$*/$(VIEWS_FROM).odb $(call views_spef,$*,$$corner) \
+			$(call common,$*) constraints/$*_shift_views.sdc constraints/$*_shift.sdc constraints/jvu_electrical.sdc \
+			flow/views.tcl $(if $(filter jvu_top,$*),$(BUILD)/flow-jvu_channel/jvu_channel_shift_$$corner.lib) \
+			--outputs $(BUILD)/flow-$*/$*_shift_$$corner.lib -- \
+			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) VIEW_MODE=shift \
 			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
 	done
 
@@ -149,7 +159,7 @@ signoff-run-jvu_channel: views-jvu_channel
 signoff-run-jvu_top: final-jvu_top signoff-run-jvu_channel
 	-signoff run signoff/jvu_top.toml -j $(SIGNOFF_CORES) --record
 
-signoff-checks: final-jvu_top
+signoff-checks: final-jvu_top views-jvu_top
 	@rm -f $(BUILD)/checks/passed
 	$(MAKE) -k checks CHECK_STRICT=1 && touch $(BUILD)/checks/passed
 

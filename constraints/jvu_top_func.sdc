@@ -44,14 +44,16 @@ set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # phy links, south edge, and each channel's scan inputs, whose chains begin in the channel domain
+# The PHY launches each read word with the strobe whose copy is ch_clkN, so the PHY ports are timed
+# from the clock edge at the port. The partitions hold the delay that their inputs need for hold.
 foreach channel {0 1 2 3} {
     set ch [at_mean_arrival ch_clk$channel]
     set phy_inputs [get_ports "phy${channel}_rd_valid phy${channel}_rd_word[*]"]
     set phy_outputs [get_ports "phy${channel}_cmd_valid phy${channel}_cmd[*] phy${channel}_wr_valid phy${channel}_wr_word[*]"]
-    set_input_delay {*}$ch -max 560 $phy_inputs
-    set_input_delay {*}$ch -min 40 $phy_inputs
-    set_output_delay {*}$ch -max 500 $phy_outputs
-    set_output_delay {*}$ch -min 0 $phy_outputs
+    set_input_delay -clock ch_clk$channel -max 560 $phy_inputs
+    set_input_delay -clock ch_clk$channel -min 40 $phy_inputs
+    set_output_delay -clock ch_clk$channel -max 500 $phy_outputs
+    set_output_delay -clock ch_clk$channel -min 0 $phy_outputs
     set scan_inputs [get_ports "scan_in[[expr {2 * $channel}]] scan_in[[expr {2 * $channel + 1}]]"]
     set_input_delay {*}$ch -max 350 $scan_inputs
     set_input_delay {*}$ch -min 20 $scan_inputs

@@ -1,9 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-# The tester drives scan_clk, and each channel clock port in place of the PHY strobe. The partitions'
-# views are written in functional mode, with their channel registers behind the ch_clk pin, so each
-# channel port carries a scan clock of its own here, and the PHY ports are timed against it.
+# In shift every register of both levels takes scan_clk, the partitions' channel registers through
+# their clock muxes, so every data and scan port is timed against scan_clk. The partitions' functional
+# views still check their channel-side pins against the ch_clk pin, so each channel clock port carries
+# a clock here too, which no port delay names.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 foreach channel {0 1 2 3} {
     create_clock -name scan_ch_clk$channel -period 10000 [get_ports ch_clk$channel]
@@ -35,14 +36,8 @@ set scan [at_mean_arrival scan_clk]
 set ring [at_mean_arrival scan_ring_clk]
 
 # scan chain ports
-# Each channel's scan inputs enter its partition's chains in the channel domain, and every chain ends in
-# the top's core domain.
-foreach channel {0 1 2 3} {
-    set ch [at_mean_arrival scan_ch_clk$channel]
-    set scan_inputs [get_ports "scan_in[[expr {2 * $channel}]] scan_in[[expr {2 * $channel + 1}]]"]
-    set_input_delay {*}$ch -max 2000 $scan_inputs
-    set_input_delay {*}$ch -min 0 $scan_inputs
-}
+set_input_delay {*}$scan -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
@@ -58,15 +53,12 @@ set_input_delay {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
-foreach channel {0 1 2 3} {
-    set ch [at_mean_arrival scan_ch_clk$channel]
-    set phy_inputs [get_ports "phy${channel}_rd_valid phy${channel}_rd_word[*]"]
-    set phy_outputs [get_ports "phy${channel}_cmd_valid phy${channel}_cmd[*] phy${channel}_wr_valid phy${channel}_wr_word[*]"]
-    set_input_delay {*}$ch -max 2000 $phy_inputs
-    set_input_delay {*}$ch -min 0 $phy_inputs
-    set_output_delay {*}$ch -max 2000 $phy_outputs
-    set_output_delay {*}$ch -min 0 $phy_outputs
-}
+set phy_inputs [get_ports {phy*_rd_valid phy*_rd_word[*]}]
+set phy_outputs [get_ports {phy*_cmd_valid phy*_cmd[*] phy*_wr_valid phy*_wr_word[*]}]
+set_input_delay {*}$scan -max 2000 $phy_inputs
+set_input_delay {*}$scan -min 0 $phy_inputs
+set_output_delay {*}$scan -max 2000 $phy_outputs
+set_output_delay {*}$scan -min 0 $phy_outputs
 
 # resets
 # Every reset is asserted asynchronously and released through a reset synchronizer. The partitions'

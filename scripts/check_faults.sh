@@ -64,8 +64,13 @@ expect gray-pointers "spread" \
     $MAKE -s check-gray CHANNEL_DB="$faults/layout-jvu_channel.odb" GRAY_REPORT="$faults/gray_report.txt"
 expect flat-timing "negative slack|setup core_clk" \
     $MAKE -s check-flat-timing-slow-func CHECK_CONSTRAINTS="$faults/constraints"
+# the transmit buffer's leaf clock nets eight times as long as extracted
+if [ -n "$CHANNEL_SPEF" ]; then
+    python3 tests/faults/spef_fault.py "${CHANNEL_SPEF//%c/slow}" "$faults/final_slow.spef" '^clknet_.*u_tx_buffer' 8 \
+        > "$faults/spef_fault.log" 2>&1 || { echo "CHECK FAIL faults: no damaged copy of the partition's parasitics"; exit 1; }
+fi
 expect clock-targets "skew in the partition" \
-    $MAKE -s check-clock-targets-partition-slow TOP_STAGE=cts
+    $MAKE -s check-clock-targets-partition-slow CHANNEL_SPEF="$faults/final_%c.spef"
 expect scan-shift "do not shift the pattern" \
     $MAKE -s check-scan-shift-jvu_channel CHANNEL_CHAINS="$faults/chains-long.txt"
 

@@ -204,7 +204,17 @@ proc obstruction_gaps {obstructions layer box} {
     return [list [expr {$low - [$box yMin]}] [expr {[$box yMax] - $high}]]
 }
 
-# layer and box of every signal wire segment
+# boxes of a via placed at a point, each with its layer
+proc via_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+# layer and box of every signal wire segment and of each layer of its vias
 proc signal_shapes {block} {
     set shapes {}
     set itr [odb::dbWirePathItr]
@@ -222,7 +232,13 @@ proc signal_shapes {block} {
         while {[$itr getNextPath $path]} {
             while {[$itr getNextShape $shape]} {
                 set box [$shape cget -shape]
-                lappend shapes [list [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+                    set point [$shape cget -point]
+                    lappend shapes {*}[via_boxes $via [$point x] [$point y]]
+                } else {
+                    lappend shapes [list [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
             }
         }
     }
@@ -272,43 +288,227 @@ proc supply_layers_above {block level} {
     return $layers
 }
 
-# M6 tracks over a box, and the supply and signal shapes on M6
-proc track_use {block box signals} {
+# M6 shapes of the layout, each with a label: signal and supply wires and vias, and the pins of the
+# block and of its instances
+proc m6_shapes {block signals} {
     set layer [[ord::get_db_tech] findLayer M6]
-    set half [expr {[$layer getWidth] / 2}]
-    set tracks {}
-    foreach y [[$block findTrackGrid $layer] getGridY] {
-        if {$y - $half >= [$box yMin] && $y + $half <= [$box yMax]} {
-            lappend tracks $y
+    set shapes {}
+    foreach signal $signals {
+        if {[lindex $signal 0] eq $layer} {
+            lappend shapes [list {*}[lrange $signal 1 end] "signal wire"]
         }
     }
-    set shapes {}
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
-            foreach wire [$swire getWires] {
-                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
-                    lappend shapes [box_list $wire]
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    lassign [$box getViaXY] x y
+                    foreach via_box [via_boxes $via $x $y] {
+                        if {[lindex $via_box 0] eq $layer} {
+                            lappend shapes [list {*}[lrange $via_box 1 end] "[$net getName] via"]
+                        }
+                    }
+                } elseif {[$box getTechLayer] eq $layer} {
+                    lappend shapes [list {*}[box_list $box] "[$net getName] wire"]
                 }
             }
         }
     }
-    foreach signal $signals {
-        if {[[lindex $signal 0] getName] eq "M6"} {
-            lappend shapes [lrange $signal 1 end]
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend shapes [list {*}[box_list $box] "pin [$bterm getName]"]
+                }
+            }
         }
     }
-    return [list $tracks $shapes]
+    set master_pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $master_pins [$master getName]]} {
+            set pins {}
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[$box getTechLayer] eq $layer} {
+                            lappend pins [list {*}[box_list $box] [$mterm getName]]
+                        }
+                    }
+                }
+            }
+            dict set master_pins [$master getName] $pins
+        }
+        set pins [dict get $master_pins [$master getName]]
+        if {![llength $pins]} {
+            continue
+        }
+        if {[$inst getOrient] ne "R0"} {
+            error "[$inst getName] has M6 pins and is placed [$inst getOrient], not R0"
+        }
+        lassign [$inst getLocation] x y
+        foreach pin $pins {
+            lassign $pin x1 y1 x2 y2 name
+            lappend shapes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] \
+                "pin [$inst getName]/$name"]
+        }
+    }
+    return $shapes
 }
 
-proc shapes_on_track {shapes y half box} {
-    set count 0
-    foreach shape $shapes {
-        lassign $shape x1 y1 x2 y2
-        if {$y1 < $y + $half && $y2 > $y - $half && $x1 < [$box xMax] && $x2 > [$box xMin]} {
-            incr count
+# size of an abstract, and its M6 obstructions and pins in database units, each with its design rule
+# width (0 where none is given)
+proc read_abstract {file macro} {
+    global dbu
+    if {![file exists $file]} {
+        error "no abstract $file"
+    }
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set size {}
+    set rects {}
+    set inside 0
+    set section ""
+    set layer ""
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^MACRO (\S+)$} $line -> name]} {
+            set inside [expr {$name eq $macro}]
+            continue
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[regexp {^SIZE (\S+) BY (\S+) ;$} $line -> width height]} {
+            set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+        } elseif {[regexp {^PIN } $line]} {
+            set section pin
+            set layer ""
+        } elseif {$line eq "OBS"} {
+            set section obstruction
+            set layer ""
+        } elseif {$line eq "END"} {
+            if {$section eq "obstruction"} {
+                set section ""
+            }
+        } elseif {[regexp {^END (\S+)$} $line -> name]} {
+            if {$name eq $macro} {
+                set inside 0
+            }
+            set section ""
+        } elseif {$section eq ""} {
+            continue
+        } elseif {[regexp {^LAYER (\S+)(.*);$} $line -> layer options]} {
+            set rule_width 0
+            if {[regexp {DESIGNRULEWIDTH (\S+)} $options -> value]} {
+                set rule_width [expr {round($value * $dbu)}]
+            } elseif {[string trim $options] ne ""} {
+                error "unparsed line in $file: $line"
+            }
+        } elseif {$line eq "PORT"} {
+            set layer ""
+        } elseif {[regexp {^(POLYGON|VIA)\M} $line]} {
+            error "unparsed line in $file: $line"
+        } elseif {[regexp {^RECT\M} $line] && $layer eq "M6"} {
+            if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> x1 y1 x2 y2]} {
+                error "unparsed line in $file: $line"
+            }
+            lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+            lappend rects [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] \
+                [expr {max($y1, $y2)}] $rule_width]
         }
     }
-    return $count
+    if {![llength $size]} {
+        error "no macro $macro in $file"
+    }
+    return [list $size $rects]
+}
+
+# M6 tracks whose wire, with its spacing, overlaps a span in y
+proc tracks_near {y1 y2} {
+    global track_first track_pitch track_count track_reach
+    set low [expr {max(0, int(floor(($y1 - $track_reach - $track_first) / double($track_pitch))))}]
+    set high [expr {min($track_count - 1, int(ceil(($y2 + $track_reach - $track_first) / double($track_pitch))))}]
+    set tracks {}
+    for {set index $low} {$index <= $high} {incr index} {
+        set y [expr {$track_first + $index * $track_pitch}]
+        if {$y - $track_reach < $y2 && $y + $track_reach > $y1} {
+            lappend tracks $index
+        }
+    }
+    return $tracks
+}
+
+# open stretches in x of each M6 track, where nothing that the abstract draws comes within spacing of
+# a wire on the track
+proc open_tracks {rects} {
+    global die track_count
+    set closed {}
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        foreach index [tracks_near $y1 $y2] {
+            dict lappend closed $index [list $x1 $x2]
+        }
+    }
+    set open {}
+    for {set index 0} {$index < $track_count} {incr index} {
+        set from [$die xMin]
+        set stretches {}
+        set spans [expr {[dict exists $closed $index] ? [dict get $closed $index] : {}}]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            if {$x1 > $from} {
+                lappend stretches [list $from $x1]
+            }
+            set from [expr {max($from, $x2)}]
+        }
+        if {$from < [$die xMax]} {
+            lappend stretches [list $from [$die xMax]]
+        }
+        if {[llength $stretches]} {
+            dict set open $index $stretches
+        }
+    }
+    return $open
+}
+
+proc open_across {open index from to} {
+    if {[dict exists $open $index]} {
+        foreach stretch [dict get $open $index] {
+            if {[lindex $stretch 0] <= $from && [lindex $stretch 1] >= $to} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc open_within {open index from to} {
+    if {[dict exists $open $index]} {
+        foreach stretch [dict get $open $index] {
+            if {[lindex $stretch 0] < $to && [lindex $stretch 1] > $from} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# shapes that reach into an open stretch of a track, each with that track
+proc on_open_tracks {shapes open} {
+    set found {}
+    foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2 label
+        foreach index [tracks_near $y1 $y2] {
+            if {[open_within $open $index $x1 $x2]} {
+                lappend found [list $label $x1 $y1 $index]
+                break
+            }
+        }
+    }
+    return $found
 }
 
 if {[catch {
@@ -555,12 +755,21 @@ if {[catch {
     }
 
     # reserved M6 tracks
-    # Every third track over the partition is obstructed for its whole width and carries no wire. At the
-    # top the same tracks must stay open in the partition's abstract and carry none of the top's wires.
+    # Every third track over the partition is obstructed for its whole width in the layout, and at the top
+    # the partition view in the database must leave it open. The abstract must show exactly those tracks
+    # open over the partitions, and no wire or pin of the layout may come within spacing of a track that it
+    # shows open.
     set layer [$tech findLayer M6]
     set half [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set track_first [lindex $tracks 0]
+    set track_pitch [expr {[lindex $tracks 1] - $track_first}]
+    set track_count [llength $tracks]
+    set track_reach [expr {$half + [$layer getSpacing]}]
+    if {[lindex $tracks end] != $track_first + ($track_count - 1) * $track_pitch} {
+        error "the M6 tracks are not evenly spaced"
+    }
     if {$level eq "jvu_channel"} {
-        lassign [track_use $block $die $signals] tracks shapes
         set obstructed {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
@@ -569,7 +778,6 @@ if {[catch {
             }
         }
         set pattern {}
-        set used 0
         set index 0
         foreach y $tracks {
             set covered 0
@@ -579,9 +787,6 @@ if {[catch {
                 }
             }
             dict lappend pattern [expr {$index % 3}] $covered
-            if {$covered} {
-                incr used [shapes_on_track $shapes $y $half $die]
-            }
             incr index
         }
         set reserved 0
@@ -594,40 +799,32 @@ if {[catch {
                 incr stray $covered
             }
         }
-        row "M6 tracks reserved, every third" "[expr {$reserved + $stray}] of [llength $tracks]" \
-            [expr {([llength $tracks] + 2) / 3}] \
-            [verdict {$reserved > 0 && $stray == 0}]
-        row "wires on reserved M6 tracks" $used 0 [verdict {$used == 0}]
+        row "M6 tracks reserved, every third" "[expr {$reserved + $stray}] of $track_count" \
+            [expr {($track_count + 2) / 3}] [verdict {$reserved > 0 && $stray == 0}]
     } else {
-        set used 0
         set blocked 0
         set count 0
-        lassign [track_use $block $die $signals] tracks shapes
         dict for {channel inst} $partitions {
             set box [$inst getBBox]
-            set master [$inst getMaster]
             lassign [$inst getLocation] x0 y0
             if {[$inst getOrient] ne "R0"} {
                 error "u_channel$channel is placed [$inst getOrient], not R0"
             }
             set closed {}
-            foreach obstruction [$master getObstructions] {
+            foreach obstruction [[$inst getMaster] getObstructions] {
                 if {[[$obstruction getTechLayer] getName] eq "M6"} {
                     lappend closed [list [$obstruction yMin] [$obstruction yMax]]
                 }
             }
-            set first [lindex [[$block findTrackGrid $layer] getGridY] 0]
-            set pitch [expr {[lindex [[$block findTrackGrid $layer] getGridY] 1] - $first}]
             foreach y $tracks {
                 if {$y - $half < [$box yMin] || $y + $half > [$box yMax]} {
                     continue
                 }
-                if {($y - $y0 - $first) % $pitch} {
+                if {($y - $y0 - $track_first) % $track_pitch} {
                     error "the top's M6 tracks are off the grid of u_channel$channel"
                 }
-                if {($y - $y0 - $first) / $pitch % 3 == 0} {
+                if {($y - $y0 - $track_first) / $track_pitch % 3 == 0} {
                     incr count
-                    incr used [shapes_on_track $shapes $y $half $box]
                     foreach span $closed {
                         if {[lindex $span 0] + $y0 < $y + $half && [lindex $span 1] + $y0 > $y - $half} {
                             incr blocked
@@ -637,9 +834,103 @@ if {[catch {
                 }
             }
         }
-        row "top wires on reserved M6 tracks" $used 0 [verdict {$count > 0 && $used == 0}]
-        row "reserved M6 tracks closed in the abstract" "$blocked of $count" 0 [verdict {$blocked == 0}]
+        row "reserved M6 tracks closed in partition master" "$blocked of $count" 0 [verdict {$blocked == 0}]
     }
+
+    # open M6 tracks in the abstract
+    set abstract_file [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$::env(BUILD)/$level.lef"}]
+    lassign [read_abstract $abstract_file $level] size rects
+    if {$size ne [list [$die dx] [$die dy]]} {
+        error "$abstract_file is [um [lindex $size 0]] x [um [lindex $size 1]] um, the layout [um [$die dx]] x [um [$die dy]] um"
+    }
+    set open [open_tracks $rects]
+    puts "M6 tracks open in $abstract_file: [dict size $open] of $track_count"
+    if {$level eq "jvu_channel"} {
+        set regions [list [list [$die xMin] [$die xMax] 0 $track_count 0]]
+    } else {
+        set regions {}
+        dict for {channel inst} $partitions {
+            set box [$inst getBBox]
+            set low [expr {int(ceil(([$box yMin] + $half - $track_first) / double($track_pitch)))}]
+            set high [expr {int(floor(([$box yMax] - $half - $track_first) / double($track_pitch)))}]
+            set origin [expr {[lindex [$inst getLocation] 1] / $track_pitch}]
+            lappend regions [list [$box xMin] [$box xMax] $low [expr {$high + 1}] $origin]
+        }
+    }
+    set reserved 0
+    set reserved_open 0
+    set other_open 0
+    foreach region $regions {
+        lassign $region from to low high origin
+        for {set index $low} {$index < $high} {incr index} {
+            if {($index - $origin) % 3 == 0} {
+                incr reserved
+                incr reserved_open [open_across $open $index $from $to]
+            } else {
+                incr other_open [open_within $open $index $from $to]
+            }
+        }
+    }
+    row "reserved M6 tracks open in the abstract" "$reserved_open of $reserved" $reserved \
+        [verdict {$reserved > 0 && $reserved_open == $reserved}]
+    row "other M6 tracks open over the partitions" $other_open 0 [verdict {$other_open == 0}]
+
+    # layout on the open tracks
+    set shapes [m6_shapes $block $signals]
+    set found [on_open_tracks $shapes $open]
+    row "wires and pins on open M6 tracks" "[llength $found] of [llength $shapes] shapes" 0 \
+        [verdict {![llength $found]}]
+    foreach item [lrange $found 0 9] {
+        lassign $item label x y index
+        puts [format "  %s at (%.3f, %.3f) um, M6 track %d" $label [um $x] [um $y] $index]
+    }
+    if {$level eq "jvu_top"} {
+        set partition_file [expr {[info exists ::env(CHECK_PARTITION_LEF)] ? $::env(CHECK_PARTITION_LEF) \
+            : "[file dirname $::env(BUILD)]/flow-jvu_channel/jvu_channel.lef"}]
+        lassign [read_abstract $partition_file jvu_channel] partition_size partition_rects
+        set master [[dict get $partitions 0] getMaster]
+        if {$partition_size ne [list [$master getWidth] [$master getHeight]]} {
+            error "$partition_file does not match the size of the partitions"
+        }
+        set placed {}
+        dict for {channel inst} $partitions {
+            lassign [$inst getLocation] x0 y0
+            foreach rect $partition_rects {
+                lassign $rect x1 y1 x2 y2
+                lappend placed [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}] \
+                    "u_channel$channel abstract"]
+            }
+        }
+        set found [on_open_tracks $placed $open]
+        row "partition abstract on open M6 tracks" "[llength $found] of [llength $placed] shapes" 0 \
+            [verdict {![llength $found]}]
+        foreach item [lrange $found 0 9] {
+            lassign $item label x y index
+            puts [format "  %s at (%.3f, %.3f) um, M6 track %d" $label [um $x] [um $y] $index]
+        }
+    }
+
+    # closed bands drawn as one wire wide
+    set rule_widths [lsearch -all -inline -not -exact [lmap rect $rects {lindex $rect 4}] 0]
+    set narrowest [expr {[llength $rule_widths] ? [tcl::mathfunc::min {*}$rule_widths] : inf}]
+    set wide 0
+    foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2 label
+        set width [expr {min($x2 - $x1, $y2 - $y1)}]
+        if {$width <= $narrowest} {
+            continue
+        }
+        foreach rect $rects {
+            lassign $rect u1 v1 u2 v2 rule_width
+            if {$rule_width > 0 && $width > $rule_width && $x1 < $u2 && $x2 > $u1 && $y1 < $v2 && $y2 > $v1} {
+                incr wide
+                puts [format "  %s at (%.3f, %.3f) um is %.3f um wide under a %.3f um rule width" $label [um $x1] \
+                    [um $y1] [um $width] [um $rule_width]]
+                break
+            }
+        }
+    }
+    row "M6 shapes over the rule width" $wide 0 [verdict {$wide == 0}]
 
     # scan chains
     set expected_chains [expr {$level eq "jvu_channel" ? 2 : 8}]
@@ -713,9 +1004,9 @@ if {[catch {
     exit 1
 }
 
-puts [format "%-42s %-32s %-10s %s" check figure limit verdict]
+puts [format "%-46s %-32s %-10s %s" check figure limit verdict]
 foreach line $rows {
-    puts [format "%-42s %-32s %-10s %s" {*}$line]
+    puts [format "%-46s %-32s %-10s %s" {*}$line]
 }
 if {[llength $failures]} {
     puts "CHECK FAIL $name: [join $failures {, }]"

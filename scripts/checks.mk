@@ -131,6 +131,6 @@ check-scan-shift-jvu_top:
 
 # each check on a bad input, which it must fail for the expected reason
 check-faults:
-	@env CHECKS=$(CHECKS) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
+	@env CHECKS=$(CHECKS) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) \
 		CHANNEL_STAGE=$(CHANNEL_STAGE) TOP_STAGE=$(TOP_STAGE) MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
 		scripts/check_faults.sh

@@ -17,6 +17,11 @@ proc row {item figure limit pass} {
     }
 }
 
+proc note {item figure} {
+    global rows
+    lappend rows [list $item [format "%.1f ps" $figure] "" "not judged"]
+}
+
 # earliest and latest arrival of a clock's rising edge at its registers, from the timer's own report
 proc latency {clock} {
     sta::redirect_string_begin
@@ -32,6 +37,60 @@ proc latency {clock} {
         }
     }
     error "no rising latency of $clock in the timer's report:\n$text"
+}
+
+# spread of the rising edge over the register and latch clock pins
+# Each pin's arrival is taken midway between its early and late arrival, since every setup and hold check
+# charges the OCV derate already. all_registers leaves out the clock gates but returns the macros' clock
+# pins, which are set aside.
+proc skew {clock level} {
+    set count 0
+    set macro_arrivals {}
+    set macro_cells {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        foreach value [list $early $late] {
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+                error "no rising arrival of $clock at [get_full_name $pin]"
+            }
+        }
+        set middle [expr {($early + $late) / 2.0}]
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![dict exists $macro_cells $cell]} {
+            dict set macro_cells $cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]
+        }
+        if {[dict get $macro_cells $cell]} {
+            lappend macro_arrivals $middle
+            continue
+        }
+        if {!$count || $middle < $first} {
+            set first $middle
+            set first_pin [get_full_name $pin]
+        }
+        if {!$count || $middle > $last} {
+            set last $middle
+            set last_pin [get_full_name $pin]
+        }
+        if {!$count || $early < $earliest} {
+            set earliest $early
+        }
+        if {!$count || $late > $latest} {
+            set latest $late
+        }
+        incr count
+    }
+    if {!$count} {
+        error "$clock reaches no register"
+    }
+    puts "$clock $level: $count register and latch clock pins"
+    puts [format "  earliest %7.1f ps  %s" $first $first_pin]
+    puts [format "  latest   %7.1f ps  %s" $last $last_pin]
+    if {[llength $macro_arrivals]} {
+        puts [format "  %d macro clock pins left out, from %.1f to %.1f ps" [llength $macro_arrivals] \
+            [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    }
+    return [list [expr {$last - $first}] [expr {$latest - $earliest}]]
 }
 
 proc load {top netlists spefs} {
@@ -87,16 +146,19 @@ if {[catch {
     if {$level eq "partition"} {
         load jvu_channel [list $partition_netlist] [list "" $partition_spef]
         foreach clock {core_clk ch_clk} {
-            lassign [latency $clock] early late
-            row "$clock skew in the partition" [expr {$late - $early}] "80 ps" [expr {$late - $early <= 80.0}]
+            lassign [skew $clock "in the partition"] spread derated
+            row "$clock skew in the partition" $spread "80 ps" [expr {$spread <= 80.0}]
+            note "$clock derated late less early" $derated
         }
         lassign [latency ch_clk] early late
         row "ch_clk insertion from the partition pin" $late "350 ps" [expr {$late <= 350.0}]
     } else {
         load jvu_top [list $top_netlist $partition_netlist] [concat [list "" $top_spef] \
             [concat {*}[lmap channel {0 1 2 3} {list u_channel$channel $partition_spef}]]]
+        lassign [skew core_clk "across both levels"] spread derated
+        row "core_clk skew across both levels" $spread "100 ps" [expr {$spread <= 100.0}]
+        note "core_clk derated late less early" $derated
         lassign [latency core_clk] early late
-        row "core_clk skew across both levels" [expr {$late - $early}] "100 ps" [expr {$late - $early <= 100.0}]
         row "core_clk insertion" $late "600 ps" [expr {$late <= 600.0}]
     }
 

@@ -136,75 +136,12 @@ read_constraints
 estimate_parasitics -placement
 
 # balance between the levels
-# The partitions' registers see the arrival at their core_clk pins plus the latency inside, which their
-# slow view gives. Buffers go ahead of the root of the top's register tree, or ahead of the partitions'
-# tree when that side is early, until the centres of the two spreads lie within one buffer delay.
-proc internal_latency {lib_file pin} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    set body [string range $text $start [expr {$start + 2000}]]
-    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    set latency {}
-    foreach kind {min max} {
-        if {![regexp $kind$pattern $body -> value]} {
-            error "$lib_file gives no $kind clock tree latency at $pin"
-        }
-        lappend latency $value
-    }
-    return $latency
-}
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-lassign [internal_latency [dict get $block_libs slow] core_clk] inside_min inside_max
-set partition_pins [get_pins u_channel*/core_clk]
-set register_pins {}
-foreach leaf [leaf_buffers core_clock] {
-    foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend register_pins [get_pins [[$iterm getInst] getName]/CLK]
-        }
-    }
-}
-set register_root ""
-foreach iterm [[$block findNet core_clock] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_partition_trunk"} {
-        set register_root [$iterm getInst]
-    }
-}
-set partition_root [[[[$block findInst u_channel0] findITerm core_clk] getNet] getFirstOutput]
-while {$partition_root ne "NULL" && [[[$partition_root getInst] findITerm A] getNet] ne "NULL" &&
-    [[[[$partition_root getInst] findITerm A] getNet] getName] ne "core_clock"} {
-    set partition_root [[[[$partition_root getInst] findITerm A] getNet] getFirstOutput]
-}
-set partition_root [$partition_root getInst]
-for {set step 0} {$step < $cts_balance_steps} {incr step} {
-    set partitions [expr {[mean_arrival $partition_pins] + ($inside_min + $inside_max) / 2}]
-    set registers [mean_arrival $register_pins]
-    set delta [expr {$partitions - $registers}]
-    puts [format "partition registers %.1f ps, top registers %.1f ps" $partitions $registers]
-    if {abs($delta) < $cts_balance_window} {
-        break
-    }
-    set late [expr {$delta > 0 ? $register_root : $partition_root}]
-    insert_buffer -buffer_cell $cts_root_buffer -net core_clock -load_pins [get_pins [$late getName]/A] \
-        -buffer_name clock_balance_buffer -net_name clock_balance
-    estimate_parasitics -placement
-    set register_root [expr {$delta > 0 ? [[[[$register_root findITerm A] getNet] getFirstOutput] getInst] : $register_root}]
-    set partition_root [expr {$delta > 0 ? $partition_root : [[[[$partition_root findITerm A] getNet] getFirstOutput] getInst]}]
-}
+source flow/jvu_top/balance.tcl
+balance_levels $cts_root_buffer $cts_balance_steps {estimate_parasitics -placement}
 report_clock_latency -clocks core_clk -include_internal_latency > $build/cts.latency_balanced.txt
 
 # setup and hold repair at both corners
-# The PHY inputs need about 140 ps of hold delay at FF. Their budget counts from the clock at the port,
-# since the registers behind them are inside the partitions, and the partitions' clock latency lies
-# beyond the pin. The hold buffers (HB) are freed for this repair alone.
+# The hold buffers (HB) are freed for this repair alone.
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 unset_dont_use $cts_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent

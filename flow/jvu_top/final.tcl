@@ -32,27 +32,33 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.electrical.txt
 
 # static drop at the supply bumps
-# Each rail's bumps lie over the crossings of its M8 and M9 straps. The platform gives M8 and M9 no
+# Each rail's bumps lie on a square grid over its M9 straps. The platform gives M8 and M9 no
 # resistance, which stops the drop analysis, so they get the extraction rules' values.
 proc write_bumps {net_name volts file_name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set rows {}
     set columns {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
                 continue
             }
-            switch [[$box getTechLayer] getName] {
-                M8 { lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] }
-                M9 { lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+            if {[[$box getTechLayer] getName] eq "M9"} {
+                lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             }
         }
     }
+    # the bumps' rows have the same offset as their columns
+    set columns [lsort -unique -real $columns]
+    set first [lindex $columns 0]
+    set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    set rows {}
+    for {set y [expr {fmod($first, $::pdn_bump_pitch)}]} {$y < $height} {set y [expr {$y + $::pdn_bump_pitch}]} {
+        lappend rows $y
+    }
     set channel [open $file_name w]
-    foreach x [lsort -unique -real $columns] {
-        foreach y [lsort -unique -real $rows] {
+    foreach x $columns {
+        foreach y $rows {
             puts $channel [format "%.3f, %.3f, %.1f, %.3f" $x $y $::pdn_bump_size $volts]
         }
     }

@@ -57,8 +57,20 @@ global_route -congestion_iterations 100 -congestion_report_file $build/route.con
 estimate_parasitics -global_routing
 report_stage global_route
 
-# repair on the routed estimate
+# balance between the levels again, on the routed estimate
+# The trunk's long wires read shorter routed than estimated after placement, more so than the
+# register tree's.
+source flow/jvu_top/balance.tcl
+proc route_estimate {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
 global_route -start_incremental
+balance_levels $cts_root_buffer $cts_balance_steps route_estimate
+
+# repair on the routed estimate
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 unset_dont_use $cts_hold_cells
@@ -74,7 +86,10 @@ save_stage route_global
 # hold in scan shift, after the last functional repair
 # The shift constraints time the scan links through the partitions and the data ports with budgets of their
 # own, which the functional session does not see, so their hold is repaired in a session of its own.
-puts [exec openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
+puts [exec env SHIFT_VIEWS=shift SHIFT_FROM=route_global SHIFT_TO=route_shift_views \
+    openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
+puts [exec env SHIFT_VIEWS=func SHIFT_FROM=route_shift_views SHIFT_TO=route_shift \
+    openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
 
 # detailed route, in a session of its own from the repaired database
 puts [exec openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_detail.tcl 2>@1]

@@ -65,4 +65,3 @@ set cts_hold_cells [list HB1xp67_ASAP7_75t_$kit_primary HB2xp67_ASAP7_75t_$kit_p
 set cts_hold_buffer_percent 40
 set scan_delay_cell HB3xp67_ASAP7_75t_$kit_primary
 set cts_balance_steps 20
-set cts_balance_window 15
