@@ -90,9 +90,10 @@ final-%: route-%
 		flow/gds.py --outputs $(BUILD)/flow-$*/final.gds -- \
 		$(PYTHON) flow/gds.py --block $* --def $(BUILD)/flow-$*/final.def --out $(BUILD)/flow-$*/final.gds \
 		--lefs $(gds_lefs) $(extra_lefs_$*) --gds $(gds_cells) $(extra_gds_$*)
-	@$(call stage,picture,$*) --inputs $(BUILD)/flow-$*/final.gds flow/picture.py --outputs $(BUILD)/flow-$*/final.png -- \
-		klayout -zz -rd gds=$(BUILD)/flow-$*/final.gds -rd png=$(BUILD)/flow-$*/final.png -rd width=800 -rd height=650 \
-		-rd layers=$(kit_dir)/KLayout/asap7.lyp -r flow/picture.py
+	@$(call stage,picture,$*) --inputs $(BUILD)/flow-$*/final.gds $(extra_lefs_$*) flow/picture.py \
+		--outputs $(BUILD)/flow-$*/final.png -- \
+		klayout -zz -rd gds=$(BUILD)/flow-$*/final.gds -rd png=$(BUILD)/flow-$*/final.png -rd width=800 \
+		-rd lefs="$(extra_lefs_$*)" -r flow/picture.py
 
 # abstract and timing views, one corner a session, from the final database and its parasitics
 # Until the partition has a final database they come from its placed one, with estimated wires, so that

@@ -60,8 +60,12 @@ expect design-targets "SLVT share|partition utilization|widest channel" \
     $MAKE -s check-design-targets CHANNEL_DB="$faults/layout-jvu_channel.odb" TOP_DB="$faults/layout-jvu_top.odb"
 expect reset-x "unknown after reset" \
     $MAKE -s check-reset-x RESET_X_REPLACE="--replace rtl/jvu_reset_sync.sv=$faults/jvu_reset_sync.sv"
-expect gray-pointers "spread" \
-    $MAKE -s check-gray CHANNEL_DB="$faults/layout-jvu_channel.odb" GRAY_REPORT="$faults/gray_report.txt"
+# one bit of a Gray pointer bus without its synchronizer
+awk '/^ *[A-Za-z0-9_]+ \\u_tx_buffer\/u_read_pointer_sync\/stage1\[2\]/ {skip = 1} !skip {print} skip && /\);$/ {skip = 0}' \
+    "$CHANNEL_NETLIST" > "$faults/jvu_channel_no_bit.v"
+cmp -s "$CHANNEL_NETLIST" "$faults/jvu_channel_no_bit.v" && { echo "CHECK FAIL faults: the Gray bus fault changed nothing"; exit 1; }
+expect gray-pointers "tx read pointer has 3 first synchronizer stages" \
+    $MAKE -s check-gray CHANNEL_NETLIST="$faults/jvu_channel_no_bit.v" GRAY_REPORT="$faults/gray_report.txt"
 expect flat-timing "negative slack|setup core_clk" \
     $MAKE -s check-flat-timing-slow-func CHECK_CONSTRAINTS="$faults/constraints"
 # the transmit buffer's leaf clock nets eight times as long as extracted

@@ -88,10 +88,13 @@ $(top_estimate): $(TOP_DB)
 		> $(CHECKS)/logs/estimate-jvu_top.log 2>&1 || { echo "no estimate of $@"; exit 1; }
 
 # Gray pointer buses, the hand-off report
-check-gray:
-	$(call check_run,gray-pointers,env GRAY_DB=$(CHANNEL_DB) GRAY_SPEF=$(CHANNEL_SPEF) \
-		GRAY_CLOCK_TREE=$(call check_clock_tree,$(CHANNEL_STAGE)) GRAY_REPORT=$(GRAY_REPORT) \
-		$(call openroad_check,jvu_channel) scripts/gray_report.tcl)
+check-gray: $(if $(TOP_SPEF),,$(channel_estimate) $(top_estimate))
+	$(call check_run,gray-pointers,env GRAY_TOP_NETLIST=$(TOP_NETLIST) GRAY_PARTITION_NETLIST=$(CHANNEL_NETLIST) \
+		GRAY_TOP_SPEF=$(if $(TOP_SPEF),$(TOP_SPEF),$(top_estimate)) \
+		GRAY_PARTITION_SPEF=$(if $(CHANNEL_SPEF),$(CHANNEL_SPEF),$(channel_estimate)) \
+		GRAY_PARASITICS="$(if $(TOP_SPEF),extracted,placement estimate)" \
+		GRAY_CLOCK_TREE=$(call check_clock_tree,$(TOP_STAGE)) GRAY_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+		GRAY_REPORT=$(GRAY_REPORT) $(sta_check) scripts/gray_report.tcl)
 
 # flat timing across both levels, one session for each corner and mode
 flat_sessions := $(foreach corner,slow fast,$(foreach mode,func shift,check-flat-timing-$(corner)-$(mode)))
