@@ -22,6 +22,9 @@ def macro_sizes(files):
     return sizes
 
 
+# a level without macros may be drawn without LEFs
+lefs = globals().get("lefs", "")
+
 layout = pya.Layout()
 layout.read(gds)
 top = layout.top_cell()
