@@ -156,6 +156,11 @@ if {[catch {
         set partition::channel [string index $instance end]
         namespace eval partition [list ::source $constraints/jvu_channel_$mode.sdc]
     }
+    if {$mode eq "shift"} {
+        # OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so scan_en is left
+        # free and the gated registers are timed too
+        unset_case_analysis [get_ports scan_en]
+    }
 
     # block-level slack of the top
     set block {}

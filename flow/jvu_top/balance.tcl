@@ -100,20 +100,27 @@ proc balance_cost {offsets} {
     return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
 }
 
-proc balance_levels {buffer_cell steps estimate} {
+# With trial set, a buffer that brings no gain is taken out again. Without it, as under incremental
+# global routing, where a removed net upsets the parasitics, a buffer goes in only while both corners
+# lean the same way by more than half a buffer's delay.
+proc balance_levels {buffer_cell steps estimate trial} {
     set block [ord::get_db_block]
     set sinks [top_sinks]
     set offsets [level_offsets $sinks]
     for {set step 0} {$step < $steps} {incr step} {
         lassign [balance_roots] register_root partition_root
         set late_partitions [expr {[dict get $offsets slow] + [dict get $offsets fast] > 0}]
+        if {!$trial && ([dict get $offsets slow] * [dict get $offsets fast] <= 0 ||
+                min(abs([dict get $offsets slow]), abs([dict get $offsets fast])) < 10.0)} {
+            break
+        }
         set root [expr {$late_partitions ? $register_root : $partition_root}]
         set load [$root findITerm A]
         insert_buffer -buffer_cell $buffer_cell -net core_clock -load_pins [get_pins [$root getName]/A] \
             -buffer_name clock_balance_buffer -net_name clock_balance
         {*}$estimate
-        set trial [level_offsets $sinks]
-        if {[balance_cost $trial] >= [balance_cost $offsets]} {
+        set trial_offsets [level_offsets $sinks]
+        if {$trial && [balance_cost $trial_offsets] >= [balance_cost $offsets]} {
             # no gain: the buffer comes out again
             set buffer [[[$load getNet] getFirstOutput] getInst]
             set net [$load getNet]
@@ -124,7 +131,7 @@ proc balance_levels {buffer_cell steps estimate} {
             {*}$estimate
             break
         }
-        set offsets $trial
+        set offsets $trial_offsets
     }
     puts [format "levels balanced to %.1f ps at SS and %.1f ps at FF" [dict get $offsets slow] [dict get $offsets fast]]
 }

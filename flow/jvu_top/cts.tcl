@@ -137,7 +137,7 @@ estimate_parasitics -placement
 
 # balance between the levels
 source flow/jvu_top/balance.tcl
-balance_levels $cts_root_buffer $cts_balance_steps {estimate_parasitics -placement}
+balance_levels $cts_root_buffer $cts_balance_steps {estimate_parasitics -placement} 1
 report_clock_latency -clocks core_clk -include_internal_latency > $build/cts.latency_balanced.txt
 
 # setup and hold repair at both corners

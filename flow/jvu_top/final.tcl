@@ -1,23 +1,27 @@
 source flow/open.tcl
 source flow/jvu_top/setup.tcl
 set ::clock_tree_built 1
+
+# parasitics
+# The kit has one set of extraction rules, so the three corners share one extraction.
+exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@1
+
+# hold misses of the extracted layout, shift mode first
+file delete -force $build/final_swaps.txt
+foreach mode {shift func} {
+    exec env ECO_MODE=$mode openroad -exit -no_init -threads $::env(THREADS) flow/eco_hold.tcl >@stdout 2>@1
+}
+
+# database, DEF and netlist, with the swaps
 read_views {slow fast typical}
 read_db $build/route.odb
+source flow/swaps.tcl
+puts "[apply_swaps $build/final_swaps.txt] cells swapped to their regular-threshold twins"
 read_constraints
-
-# database, DEF and netlist, written before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
-
-# parasitics
-# The kit has one set of extraction rules, so the three corners share one extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
-file copy -force $build/final_slow.spef $build/final_typical.spef
 foreach corner {slow fast typical} {
     read_spef -corner $corner $build/final_$corner.spef
 }

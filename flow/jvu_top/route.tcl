@@ -68,7 +68,7 @@ proc route_estimate {} {
     global_route -start_incremental
 }
 global_route -start_incremental
-balance_levels $cts_root_buffer $cts_balance_steps route_estimate
+balance_levels $cts_root_buffer $cts_balance_steps route_estimate 0
 
 # repair on the routed estimate
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
