@@ -43,14 +43,14 @@ sta_check = sta -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: check-ci checks check-floorplan check-floorplan-jvu_channel check-floorplan-jvu_top check-design-targets \
 	check-reset-x check-gray check-flat-timing check-clock-targets check-scan-shift check-scan-shift-jvu_channel \
-	check-scan-shift-jvu_top check-faults
+	check-scan-shift-jvu_top check-faults check-fold
 .NOTPARALLEL: checks check-ci check-faults check-floorplan check-flat-timing check-clock-targets check-scan-shift
 
 # the checks that continuous integration runs on the placed levels
 check-ci: check-floorplan check-design-targets check-reset-x
 
 checks: check-floorplan check-design-targets check-reset-x check-gray check-flat-timing check-clock-targets \
-	check-scan-shift
+	check-scan-shift check-fold
 
 # floorplan and scan settings
 check-floorplan: check-floorplan-jvu_channel check-floorplan-jvu_top
@@ -137,3 +137,7 @@ check-faults:
 	@env CHECKS=$(CHECKS) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) \
 		CHANNEL_STAGE=$(CHANNEL_STAGE) TOP_STAGE=$(TOP_STAGE) MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
 		scripts/check_faults.sh
+
+# the fold order at two lanes, asserted inside every FP lane in a build of the bench of its own
+check-fold:
+	$(call check_run,fold-check,env FOLD_CHECK_OUT=$(CHECKS)/fold_check tb/fold_check.sh)

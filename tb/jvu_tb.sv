@@ -38,6 +38,7 @@ module jvu_tb;
   logic ring_rst_n = 1;
   int pause_cycles [4] = '{default: 0};
   realtime stretch [4] = '{default: 0.0};
+  bit clock_halted [4] = '{default: 0};
 
   // ports
   logic ins_valid = 0;
@@ -235,6 +236,8 @@ module jvu_tb;
         #(stretch[channel]);
         stretch[channel] = 0.0;
       end
+      while (clock_halted[channel])
+        #(channel_period[channel]);
     end
   endtask
 
@@ -293,9 +296,18 @@ module jvu_tb;
   realtime channel_edge [4] = '{default: 0.0};
   longint core_cycles = 0;
 
+  // core edge times, kept while a case measures a latency in edges
+  bit core_edges_kept = 0;
+  realtime core_edge_times [$];
+  realtime ins_ready_rise = 0.0;
+
+  always @(posedge ins_ready) ins_ready_rise = $realtime;
+
   always @(posedge core_clk) begin
     core_edge = $realtime;
     core_cycles++;
+    if (core_edges_kept)
+      core_edge_times.push_back($realtime);
   end
   always @(posedge ring_clk) ring_edge = $realtime;
   always @(posedge ch_clk0) channel_edge[0] = $realtime;
@@ -475,6 +487,10 @@ module jvu_tb;
   bit load_missing [int];
   logic [143:0] store_log [int];
   int store_count [int];
+
+  // channels on which a channel reset discarded the words of a STORE whose result had already returned
+  logic [3:0] store_lost [int];
+  realtime last_store_stamp [4] = '{default: 0.0};
 
   // expected phy commands
   typedef struct {
@@ -800,6 +816,7 @@ module jvu_tb;
       return;
     key = word_key(owner.id, owner.row + word.index, word.channel);
     store_log[key] = word.word;
+    last_store_stamp[word.channel] = word.stamp;
     if (store_count.exists(key))
       store_count[key]++;
     else
@@ -1031,10 +1048,14 @@ module jvu_tb;
     pending_stores.push_back(id);
   endfunction
 
+  function automatic bit store_lost_on(int id, int channel);
+    return store_lost.exists(id) && store_lost[id][channel];
+  endfunction
+
   function automatic bit store_arrived(int id);
     for (int r = 0; r < ins[id].rows; r++)
       for (int c = 0; c < 4; c++)
-        if (!store_count.exists(word_key(id, r, c)))
+        if (!store_count.exists(word_key(id, r, c)) && !store_lost_on(id, c))
           return 0;
     return 1;
   endfunction
@@ -1045,6 +1066,8 @@ module jvu_tb;
         int key = word_key(id, r, c);
         logic [127:0] expected = store_expected[row_key(id, r)][c * 128 +: 128];
         logic [127:0] care = store_care[row_key(id, r)][c * 128 +: 128];
+        if (store_lost_on(id, c))
+          continue;
         if (!store_count.exists(key)) begin
           error($sformatf("row %0d of %s: no write word reached phy %0d", ins[id].first + r, describe(id), c));
           continue;
@@ -1144,7 +1167,7 @@ module jvu_tb;
     for (int c = 0; c < 4; c++)
       for (int i = expected_bursts[c].size() - 1; i >= 0; i--)
         if (expected_bursts[c][i].id == id) begin
-          if (complain)
+          if (complain && !clock_halted[c])
             error($sformatf("phy %0d: burst at 0x%0h of %s never issued", c, expected_bursts[c][i].address,
                             describe(id)));
           expected_bursts[c].delete(i);
@@ -2192,6 +2215,99 @@ module jvu_tb;
     end
     note("store_pause done");
 
+    // drain_latency: a four-row STORE, then one-row LOADs that fill the instruction queue behind it; the first LOAD
+    // waits only for the drain, so it leaves the queue at the seventh core edge after the last PHY takes the STORE's
+    // last word; each trial pauses one channel once its PHY has the write command, so that it drains last, and moves
+    // that channel's phase
+    for (int trial = 0; trial < 8; trial++) begin
+      int last = trial % 4;
+      int cycles = 0;
+      int edges = 0;
+      bit coincident = 0;
+      realtime taken = 0.0;
+      realtime freed;
+      stretch[last] = 0.05 + 0.29 * trial;
+      wait_idle("drain_latency");
+      last_store_stamp = '{default: 0.0};
+      core_edge_times.delete();
+      core_edges_kept = 1;
+      offer_store(trial % 4, 5120 + 16 * trial, 0, 4);
+      for (int i = 0; i < 9; i++)
+        offer_load((trial + 1 + i) % 4, random_range(0, 4000), 8 * i + trial, 1);
+      while (!write_open[last] && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      pause_cycles[last] = 6;
+      while (ins_ready && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      while (!ins_ready && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      freed = ins_ready_rise;
+      core_cycles_wait(2);
+      core_edges_kept = 0;
+      if (cycles >= 2000) begin
+        error("drain_latency: the instruction queue never filled and emptied behind the STORE");
+        continue;
+      end
+      for (int c = 0; c < 4; c++)
+        if (last_store_stamp[c] > taken)
+          taken = last_store_stamp[c];
+      foreach (core_edge_times[i]) begin
+        if (core_edge_times[i] > taken + 0.0005 && core_edge_times[i] < freed + 0.0005)
+          edges++;
+        if (core_edge_times[i] > taken - 0.0005 && core_edge_times[i] < taken + 0.0005)
+          coincident = 1;
+      end
+      if (edges != 7 && !(coincident && edges == 6))
+        error($sformatf("drain_latency: the LOAD that waited for the drain left the queue at core edge %0d after phy %0d took the STORE's last word, expected 7",
+                        edges, last));
+    end
+    wait_idle("drain_latency");
+    note("drain_latency done");
+
+    // store_credits: a channel reset while a finished STORE's entries wait in a stopped partition's transmit buffer
+    // must refund every discarded entry, so that with that clock stopped again a STORE of 16 rows sends exactly five
+    // rows (six credits less the command) to each other PHY; the reset is asserted while the clock is still stopped so
+    // that no entry leaves first, and the second STORE starts from buffers that the first reset emptied
+    for (int k = 0; k < 4; k++) begin
+      int counts [4];
+      for (int rows = 2; rows <= 4; rows += 2) begin
+        int id;
+        wait_idle("store_credits");
+        id = instruction_count;
+        clock_halted[k] = 1;
+        offer_store(k, 6144 + 64 * k + 16 * rows, 0, rows);
+        wait_idle("store_credits");
+        store_lost[id] = 4'b0001 << k;
+        fork
+          pulse_channel_reset(k, 0.0);
+        join_none
+        #(0.01);
+        clock_halted[k] = 0;
+        #(1.0);
+        while (!channel_reset(k))
+          @(posedge core_clk);
+      end
+      wait_idle("store_credits");
+      clock_halted[k] = 1;
+      for (int c = 0; c < 4; c++)
+        counts[c] = write_word_count[c];
+      offer_store((k + 1) % 4, 7168 + 16 * k, 0, 16);
+      core_cycles_wait(150);
+      for (int c = 0; c < 4; c++)
+        if (c != k && write_word_count[c] - counts[c] != 5)
+          error($sformatf("store_credits: phy %0d took %0d words of a STORE while channel %0d was stopped, expected 5",
+                          c, write_word_count[c] - counts[c], k));
+      clock_halted[k] = 0;
+      wait_idle("store_credits");
+    end
+    note("store_credits done");
+
     // extra_word before a fill's first word, with no LOAD filling, and in a lead gap in mid-stream
     offer_load(3, 700, 0, 64);
     wait_idle("extra_word");
@@ -2522,16 +2638,27 @@ module jvu_tb;
   endtask
 
   // scan shift at the end of a run, with inputs and resets moving between scan_clk edges
+  // shift_clocks: a FRED of four rows is in progress when the mode changes; without chains (scan_out never moves)
+  // every register takes scan_clk as a functional clock, so the partitions' lanes and read-out go on and the FRED
+  // returns a result in shift, whose value the open clock gates leave undefined
   task automatic run_shift_mode();
+    int accepted = accepted_count;
+    bit chains = 0;
+    bit result_seen = 0;
+    offer(instruction_bits(4, 0, 0, 2, 0, 0, 40, 4, tag_counter++, 0, 0));
+    while (accepted_count == accepted)
+      @(posedge core_clk);
     @(negedge scan_clk);
     #(1.0);
     ports_ignored = 1;
     shift_mode = 1;
     test_mode = 1;
     scan_en = 1;
-    repeat (40) begin
+    repeat (60) begin
       @(posedge scan_clk);
       #(1.3 + (random32() % 5000) / 1000.0);
+      chains |= scan_out != 0;
+      result_seen |= res_valid;
       scan_in = random32();
       ins_data = random128();
       if (random_range(0, 5) == 0) begin
@@ -2540,6 +2667,10 @@ module jvu_tb;
         set_channel_reset(random_range(0, 3), random_range(0, 1));
       end
     end
+    if (chains)
+      note("shift_clocks: scan_out moves, so the chains shift and the FRED is not followed");
+    else if (!result_seen)
+      error("shift_clocks: the FRED in progress when scan shift began returned no result in 60 scan_clk cycles");
     note("scan shift done");
   endtask
 
