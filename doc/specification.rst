@@ -405,7 +405,9 @@ cycles after the channel reset ends (the longest PHY latency of 63 cycles plus t
 ``stat_drained`` stays low for that time. By then the last word of any earlier burst has been due.
 
 An IOP or FRED in progress is not affected by a channel reset. No LOAD or STORE starts while any channel is in reset,
-and no LOAD starts while any channel is not drained.
+and no LOAD starts while any channel is not drained. Entries of a STORE that has already returned its result and still
+wait in the reset partition's transmit buffer are discarded without an abort status, so those DRAM words are
+undefined.
 
 Core reset
 ~~~~~~~~~~
@@ -434,6 +436,26 @@ discarded, and so is each word of a read burst issued before or during the flush
 begun is completed, with its own words while the transmit buffer holds them and with filler words after that, and the
 ``fill_lead`` ignore state is cleared. The DRAM words of an aborted STORE are undefined. When the flush ends, the top
 holds six transmit credits for each partition again.
+
+Drain status
+~~~~~~~~~~~~
+
+The partition raises ``stat_drained`` from a filtered copy of its drain conditions. The conditions are judged in each
+``core_clk`` cycle from the core side's own state and from two ``ch_clk`` flags that reach it through two-stage
+synchronizers, the channel side's activity flag and its flush acknowledge. They hold in a cycle in which the receive
+buffer's read side shows no word, the transmit buffer's write side counts no entry, no command or store word is staged,
+the synchronized activity flag is low and, while ``fill_flush`` is high, the synchronized acknowledge is high. The
+activity flag is a register that is set while a read burst is due, a read word is in the pin or decode register, the
+receive buffer's write side holds a word, a write word is owed to the PHY, a read command delayed by ``fill_lead``
+waits, the quiet time after a channel reset runs, or the transmit buffer's channel side holds an entry.
+
+``stat_drained`` rises at the fourth ``core_clk`` edge after the conditions begin to hold, provided they hold in all
+four cycles, and falls at the first edge after a cycle in which they do not. When the last word of a write burst is the
+partition's last outstanding work, the activity flag falls at the ``ch_clk`` edge at which the PHY takes that word, and
+``stat_drained`` rises at the sixth ``core_clk`` edge after it (two for the synchronizer and four for the filter). A
+LOAD at the head of the instruction queue that waits only for the drain is issued, and leaves the queue, at the edge
+that ends the first cycle in which all four partitions show ``stat_drained``. After a STORE this is the seventh
+``core_clk`` edge after the latest PHY takes its last write word.
 
 Ring reset
 ~~~~~~~~~~
@@ -648,8 +670,9 @@ models. There is no separate cycle model of the fill path in Python.
 The self-checking top-level testbench is written from this specification and the interface specification by someone
 other than the RTL's author, and it also serves the partition (instance ``dut.u_channel0``). It sees bank writes through
 the macro model, which records each write in a package that the testbench reads, and it sees nothing else inside the
-design. The sign-off command takes at most twelve runs of the bench, all under 40 seconds together, so several cases may
-share one run.
+design. A separate build of the same bench (``make check-fold``) adds one check bound into every FP lane: with two
+lanes, partials 0 and 1 are both full when the fold starts. The sign-off command takes at most twelve runs of the bench,
+all under 40 seconds together, so several cases may share one run.
 
 Each run that fills prints ``FIGURE pin_to_bank_cycles``, the worst pin-to-bank time of the run in core cycles as
 defined in Pin-to-bank bound, to two decimals. The sustained workload prints ``FIGURE fill_gbps``. It is 64 B times one
@@ -733,6 +756,20 @@ figure is printed to one decimal. A gapless fill reads exactly 51.2.
    * - ``reset_all``
      - Each reset at its minimum length, alone and together, from a random state and in each cycle of a transfer
        between clocks.
+   * - ``drain_latency``
+     - A four-row STORE, then one-row LOADs that fill the instruction queue, with one channel's clock paused for six
+       cycles once its PHY has the write command, so that this channel drains last. The first LOAD leaves the queue
+       (``ins_ready`` rises) at the seventh ``core_clk`` edge after that PHY takes the STORE's last word. Each channel
+       drains last in two of eight trials, at different phases.
+   * - ``store_credits``
+     - With one channel's clock stopped, STOREs of two and of four rows return their results while their entries wait
+       in that partition's transmit buffer, and a channel reset, asserted just before the clock restarts, discards
+       them. With the clock stopped again, a STORE of 16 rows sends exactly five rows to each other PHY, so the refund
+       returned all six credits. Every channel is tested.
+   * - ``shift_clocks``
+     - A FRED of four rows is in progress when scan shift begins. In the RTL, which has no chains, every register takes
+       ``scan_clk``, so the FRED returns a result, of undefined value, within 60 ``scan_clk`` cycles. On a netlist whose
+       chains move ``scan_out`` the case is not judged.
    * - ``ecc_and_ops``
      - Single-bit and double-bit errors in both halves of a word, each IOP and FRED operation with signed zeros,
        subnormals, infinities and NaN, FRED sums that meet opposite infinities, or an infinity and the largest finite
