@@ -118,6 +118,29 @@ views-%: $(VIEWS_FROM)-%
 			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
 	done
 
+# hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty of each corner, Liberty in shift
+# mode, and the SDC of each mode as the final layout is timed
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: views-jvu_channel views-jvu_top
+	@for level in jvu_channel jvu_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		for mode in func shift; do \
+			env BLOCK=$$level BUILD=$(BUILD)/flow-$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level \
+				openroad -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$$level/sdc_$$mode.log 2>&1 \
+				|| { echo "handoff: no $$mode constraints of $$level, see $(HANDOFF)/$$level/sdc_$$mode.log"; exit 1; }; \
+		done; \
+		cp $(BUILD)/flow-$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/flow-$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/flow-$$level/$$level.lef $(HANDOFF)/$$level/; \
+		for corner in $(corners); do \
+			cp $(BUILD)/flow-$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+			cp $(BUILD)/flow-$$level/$${level}_$$corner.lib $(BUILD)/flow-$$level/$${level}_shift_$$corner.lib \
+				$(HANDOFF)/$$level/; \
+		done; \
+	done
+	@ls $(HANDOFF)/*
+
 # constraints and taps before routing
 early: place-jvu_channel place-jvu_top
 	signoff run signoff/jvu_channel.toml --early $(BUILD)/flow-jvu_channel/place.odb
@@ -147,7 +170,7 @@ model:
 SIGNOFF_CORES := 6
 signoff:
 	$(MAKE) views-jvu_channel VIEWS_FROM=final
-	$(MAKE) -k -j 3 signoff-run-jvu_top signoff-checks views-jvu_top VIEWS_FROM=final
+	$(MAKE) -k -j 3 signoff-run-jvu_top signoff-checks handoff VIEWS_FROM=final
 	@for name in jvu_channel jvu_top; do \
 		$(PYTHON) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print(sys.argv[2], verdict); \
 			sys.exit(verdict not in ("PASS", "OPEN"))' $(BUILD)/signoff/$$name/report.json $$name || exit 1; \
