@@ -78,6 +78,12 @@ expect clock-targets "skew in the partition" \
 expect scan-shift "do not shift the pattern" \
     $MAKE -s check-scan-shift-jvu_channel CHANNEL_CHAINS="$faults/chains-long.txt"
 
+# one partition's fill_take tied low in the top netlist
+awk '/^ jvu_channel u_channel3 / { inside = 1 } inside && /\.fill_take\(/ { sub(/\.fill_take\([^)]*\)/, ".fill_take(1'"'"'b0)"); inside = 0 } { print }' \
+    "$TOP_NETLIST" > "$faults/jvu_top_fill_take_low.v"
+expect netlist-bench "no BENCH PASS|skew_1pct did not finish" \
+    $MAKE -s check-netlist-bench NETLIST_BENCH_TOP="$faults/jvu_top_fill_take_low.v"
+
 if [ ${#missed[@]} -gt 0 ]; then
     echo "CHECK FAIL faults: ${#missed[@]} bad inputs not caught as expected: ${missed[*]}"
     exit 1

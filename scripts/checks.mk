@@ -43,14 +43,14 @@ sta_check = sta -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: check-ci checks check-floorplan check-floorplan-jvu_channel check-floorplan-jvu_top check-design-targets \
 	check-reset-x check-gray check-flat-timing check-clock-targets check-scan-shift check-scan-shift-jvu_channel \
-	check-scan-shift-jvu_top check-faults check-fold
+	check-scan-shift-jvu_top check-faults check-fold check-netlist-bench
 .NOTPARALLEL: checks check-ci check-faults check-floorplan check-flat-timing check-clock-targets check-scan-shift
 
 # the checks that continuous integration runs on the placed levels
 check-ci: check-floorplan check-design-targets check-reset-x
 
 checks: check-floorplan check-design-targets check-reset-x check-gray check-flat-timing check-clock-targets \
-	check-scan-shift check-fold
+	check-scan-shift check-fold check-netlist-bench
 
 # floorplan and scan settings
 check-floorplan: check-floorplan-jvu_channel check-floorplan-jvu_top
@@ -135,9 +135,18 @@ check-scan-shift-jvu_top:
 # each check on a bad input, which it must fail for the expected reason
 check-faults:
 	@env CHECKS=$(CHECKS) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) \
-		CHANNEL_STAGE=$(CHANNEL_STAGE) TOP_STAGE=$(TOP_STAGE) MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
+		CHANNEL_STAGE=$(CHANNEL_STAGE) TOP_STAGE=$(TOP_STAGE) TOP_NETLIST=$(NETLIST_BENCH_TOP) MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
 		scripts/check_faults.sh
 
 # the fold order at two lanes, asserted inside every FP lane in a build of the bench of its own
 check-fold:
 	$(call check_run,fold-check,env FOLD_CHECK_OUT=$(CHECKS)/fold_check tb/fold_check.sh)
+
+# the skewed-clock bench case on the RTL and on the routed netlists of both levels
+NETLIST_BENCH_RUN ?= skew-bench
+NETLIST_BENCH_TOP ?= $(BUILD)/flow-jvu_top/final.v
+NETLIST_BENCH_CHANNEL ?= $(BUILD)/flow-jvu_channel/final.v
+
+check-netlist-bench:
+	$(call check_run,netlist-bench,scripts/netlist_bench.sh --top $(NETLIST_BENCH_TOP) \
+		--channel $(NETLIST_BENCH_CHANNEL) --run $(NETLIST_BENCH_RUN) --jobs 3 --build $(CHECKS)/netlist_bench)
