@@ -12,9 +12,12 @@ Placement and routing
 Each channel's PHY ports and its ``ch_clkN`` lie on the south edge under that channel's partition, ``u_channel0`` in
 the west. The instruction, result and ring ports and ``core_clk`` lie on the north edge, with ``core_clk`` at its
 middle. The block uses M1 to M7 for signals and M7 to M9 for its supply mesh. Over the partitions it leaves every third
-M6 track free of its own wires for the die's inter-vault bus. Its LEF does not show these tracks yet, because the
-abstract covers M6 over the partitions, so the chip's router must be given them by hand. Nothing else of the chip may
-route through the block.
+M6 track free of its own wires for the die's inter-vault bus. Its LEF covers M6 over each partition with obstructions
+that leave exactly those tracks open, each band with the design rule width of one wire so that a wire fits on the open
+track beside it. Between the partitions the top's own M6 shapes close 68 of the 470 track rows, so 402 rows run open
+across the whole partition row. OpenROAD's global router grows obstructions by the layer's widest spacing and sees no
+capacity in a one-track opening, so the chip's router may need these tracks given to it as a routing region. Nothing
+else of the chip may route through the block.
 
 Clocks
 ------
@@ -81,22 +84,30 @@ from the power run of the sustained workload (see runs).
 Hand-off views
 --------------
 
-The Makefile writes each level's views into that level's build folder, ``build/flow-jvu_channel/`` by the target
-``views-jvu_channel`` and ``build/flow-jvu_top/`` by ``views-jvu_top``. The chip needs the views of ``jvu_top``, and the
-partition's serve flat timing.
+``make handoff``, which ``make signoff`` runs, collects both levels' views in ``build/handoff/jvu_top/`` and
+``build/handoff/jvu_channel/``. The chip needs the views of ``jvu_top``. The partition's serve flat timing and a
+review of the top. No view is kept in the repository.
 
-==========  =================================================================================================
-view        content
-==========  =================================================================================================
-GDS         the layout, with the partitions and macros merged in
-LEF         the abstract, with the pins and the supply pins on M9 (M6 is covered over the partitions)
-Liberty     timing models at SS, TT and FF, each written in a session of its own from constraints without
-            port driving cells
-netlist     the final Verilog netlist
-SPEF        the extracted parasitics at each corner
-SDC         the constraints of each mode, ``func`` and ``shift``
-==========  =================================================================================================
+==============================  ======  ==========  ==========  ======================================================
+file                            level   mode        corner      content
+==============================  ======  ==========  ==========  ======================================================
+``LEVEL.gds``                   both                            the layout, with the partitions and macros merged in
+``LEVEL.lef``                   both                            the abstract, with the pins on M5 and the supply pins
+                                                                (M9 at the top, M6 in the partition); over the
+                                                                partitions every third M6 track is left open
+``LEVEL.v``                     both                            the final Verilog netlist
+``LEVEL_CORNER.spef``           both                slow, fast, the extracted parasitics (one set of extraction
+                                                    typical     rules serves every corner)
+``LEVEL_CORNER.lib``            both    ``func``    slow, fast, the timing model, each written in a session of its own
+                                                    typical     from constraints without port driving cells
+``LEVEL_shift_CORNER.lib``      both    ``shift``   slow, fast, the same in scan shift, every pin timed against
+                                                    typical     ``scan_clk``; the top's reads the partitions' shift views
+``LEVEL_func.sdc``,             both    each                    the constraints of each mode as the final layout is
+``LEVEL_shift.sdc``                                             timed, written by OpenSTA with the port delays'
+                                                                reference pins resolved
+==============================  ======  ==========  ==========  ======================================================
 
-The macros have only a typical timing view, which is derated by 10% at the other corners, so the Liberty arcs through
-the register file are estimates. For flat timing, read both levels' netlists, link ``jvu_top``, and read each
-partition copy's SPEF with its instance path.
+The run that made the views is named in the README. The macros have only a typical timing view, which is derated by
+10% at the other corners, so the Liberty arcs through the register file are estimates, and so is the macros' share of
+the power and the IR drop. For flat timing, read both levels' netlists, link ``jvu_top``, and read each partition
+copy's SPEF with its instance path.

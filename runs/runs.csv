@@ -17,3 +17,8 @@ signoff-channel-f,jvu_channel,signoff,14.1,0,2.4,0,0,5138,25ba65c,whole run insi
 jvu_top_04_final,jvu_top,final,31.3,0,13.5,0,0,55120,6b841ff,routed on the partition's final views; 26926 cells; 0 router violations after a 38 min route stage
 signoff-top-a,jvu_top,signoff,31.3,0,3.9,0,0,3371,6b841ff,whole run inside make signoff from a clean checkout of main at 0120314: SIGNOFF FAIL on ir alone (2.31% VDD with one bump column left out of the sources); 28 checks pass with drc and lvs
 signoff-top-ir,jvu_top,signoff,,,,,,,,the IR check alone on the same layout with every bump column as a source: 2.03% VDD and 2.10% VSS against 2%
+signoff-top-ir2,jvu_top,signoff,,,,,,,,the IR check alone on the signoff-top-a layout with the new lock (macros at their Liberty power alone): VDD passes; 2.036% VSS at u_channel1 against 2%
+jvu_channel_10_cts,jvu_channel,cts,,,,,,5213,47f2e6e,clock gates re-hung by subtree delay (4 moves); core_clk skew at the estimate 75.5 to 29.7 ps SS; 2638 functional and 1544 shift hold buffers; PHY inputs timed from the pin
+jvu_channel_10_final,jvu_channel,final,32.1,0,9.3,0,0,5220,caca629,core_clk skew 31.8 ps SS and 25.2 ps FF (midpoint); 264 hold buffers swapped to RVT after extraction; utilization 54.3%
+signoff-ch-g,jvu_channel,signoff,32.1,0,-0.4,0,0,5220,3b23778,whole run outside make signoff before the hold swaps: FAIL on hold/shift/FF -0.36 ps at u_dropped_sync alone
+signoff-ch-h,jvu_channel,signoff,32.1,0,0.2,0,0,5220,caca629,whole run outside make signoff: SIGNOFF PASS; mutants 96.7% and 100% (control); IR 0.18%
