@@ -36,6 +36,34 @@ The clocks need no phase relation, since every crossing inside the block is sync
 any reset is asserted. In shift mode ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every register, and in
 operation both are 0.
 
+``core_clk`` enters at the middle of the north edge and ``ch_clkN`` on the south edge directly under its partition.
+To balance ``core_clk`` across the eight vaults, the chip's tree should take the insertion below, each register's
+arrival midway between early and late, from the final layouts of the run named in the README.
+
+CLOCK_TABLE
+
+Pin map
+-------
+
+Every signal pin is on M5. The north edge carries, from west to east, the ring ports and the instruction
+inputs, ``core_clk`` at the middle, then ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, the scan ports and the
+result ports. The south edge carries each channel's PHY ports, ``ch_clkN`` and ``ch_rst_nN`` under the partition of
+that channel, in the order of the partition's own south pins. The supply pins are the M9 straps.
+
+Port timing
+-----------
+
+The budgets are those of the specification, section Timing budgets. In ``func`` the PHY ports count from the edge of
+``ch_clkN`` at the port, and every other port from the mean clock arrival at the registers behind it. In ``shift``
+every data and scan port counts from the mean ``scan_clk`` arrival, with 2 ns in and out and no hold margin asked of
+the tester. The PHY outputs leave through three delay cells each, so that they hold in shift against ``scan_clk`` as
+well as in operation against ``ch_clkN``.
+
+Scan
+----
+
+SCAN_PARAGRAPH
+
 Resets
 ------
 

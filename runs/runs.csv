@@ -22,3 +22,4 @@ jvu_channel_10_cts,jvu_channel,cts,,,,,,5213,47f2e6e,clock gates re-hung by subt
 jvu_channel_10_final,jvu_channel,final,32.1,0,9.3,0,0,5220,caca629,core_clk skew 31.8 ps SS and 25.2 ps FF (midpoint); 264 hold buffers swapped to RVT after extraction; utilization 54.3%
 signoff-ch-g,jvu_channel,signoff,32.1,0,-0.4,0,0,5220,3b23778,whole run outside make signoff before the hold swaps: FAIL on hold/shift/FF -0.36 ps at u_dropped_sync alone
 signoff-ch-h,jvu_channel,signoff,32.1,0,0.2,0,0,5220,caca629,whole run outside make signoff: SIGNOFF PASS; mutants 96.7% and 100% (control); IR 0.18%
+signoff-channel-i,jvu_channel,signoff,32.1,0,0.2,0,0,5220,34fc92e,whole run inside make signoff from a clean checkout of main at 34fc92e: SIGNOFF PASS; hold +0.17 ps shift FF; mutants 96.7% and 100% (control); IR 0.18% VDD

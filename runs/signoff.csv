@@ -3,19 +3,19 @@ jvu_channel,bench_cycles,9799
 jvu_channel,bench_fill_gbps,51.2
 jvu_channel,bench_fred_cycles,286
 jvu_channel,bench_pin_to_bank_cycles,8.19
-jvu_channel,cell_area_um2,5137.89
+jvu_channel,cell_area_um2,5181.89
 jvu_channel,core_area_um2,9620.23
 jvu_channel,die_area_um2,10051.1
 jvu_channel,excepted_endpoints,2074
 jvu_channel,exceptions,30
-jvu_channel,hold_slack_ns,0.002372
+jvu_channel,hold_slack_ns,0.000174
 jvu_channel,max_delays_ns,1
 jvu_channel,period_ns,1.176
-jvu_channel,power_mw,7.35675
-jvu_channel,setup_slack_ns,0.014081
+jvu_channel,power_mw,7.33606
+jvu_channel,setup_slack_ns,0.032098
 jvu_channel,synth_cells,34142
 jvu_channel,timed_endpoints,20753
-jvu_channel,wire_length_um,179265
+jvu_channel,wire_length_um,180146
 jvu_top,bench_cycles,9799
 jvu_top,bench_fill_gbps,51.2
 jvu_top,bench_fred_cycles,286
