@@ -1,0 +1,63 @@
+Top level: balance at both corners, PHY ports at the pin, shift views and the M8 straps
+======================================================================================
+
+The top was rebuilt from its floorplan on the partition of run jvu_channel_10 (PHY ports timed from the ``ch_clk`` pin,
+clock gates re-hung, hold buffers swapped after extraction). Five changes went in together.
+
+Level balance
+-------------
+
+The old balance compared the partitions' registers with the top's at SS only, from the slow view's internal latency
+(the midpoint of its ``min_clock_tree_path`` and ``max_clock_tree_path``), and stopped within one buffer delay. Flat
+arrivals on the signoff-top-a layout, each sink midway between early and late, showed the partitions' registers 55 ps
+late at SS (median 475 against 422 ps) and 40 ps late at FF, with a partition outlier 140 ps early. Each corner's
+partition view now comes with the partition's median internal ``core_clk`` latency
+(``jvu_channel_CORNER.latency``), and ``flow/jvu_top/balance.tcl`` compares the partitions' registers with the top's
+registers and macros at SS and FF. After the tree, a buffer goes ahead of the root on the early side while the worse
+corner gains by it, and on the routed estimate one goes in only while both corners lean the same way.
+
+=====================================  ===============  ===============
+after the tree (placement estimate)    SS               FF
+=====================================  ===============  ===============
+before balancing                       +148.2 ps        +100.1 ps
+after seven buffers on the top side    -7.6 ps          +6.1 ps
+on the routed estimate                 -14.7 ps         +3.1 ps
+=====================================  ===============  ===============
+
+The figure is the partitions' mean register arrival less the top's. On the routed estimate the corners lean opposite
+ways, so no buffer was added there.
+
+PHY ports and shift constraints
+-------------------------------
+
+The PHY ports are timed from the channel clock's edge at the port at both levels (interface specification, PHY link),
+and the partition now holds the PHY input delay. The top's functional hold repair after the tree placed 2,141 buffers,
+against 3,246 in signoff-top-a.
+
+In shift every data and scan port of the top is timed against ``scan_clk``, the clock that reaches every register of
+both levels in that mode. The flow's shift hold repair runs twice after global routing, first on the partitions' shift
+views and then on their functional views, which the sign-off command reads in both modes. The functional views launch
+the PHY outputs from the ``ch_clk`` pin, up to 193 ps at SS and 124 ps at FF before the top's mean ``scan_clk`` arrival
+from which the ports count. Hold repair of that gap with plain buffers ran for 40 minutes on 712 outputs in a first
+attempt and was stopped. Three ``HB4xp67`` cells now sit between each partition PHY output pin and its port, which take
+about 250 ps at SS and leave about 80 ps of the functional output budget (probe on the clock-tree database). After
+them the gap read 28.6 ps at SS and 32.8 ps at FF on all 712 outputs, which the second shift session repairs.
+
+Supply
+------
+
+With the new limits, under which the macros count with their Liberty power alone, the IR check on the signoff-top-a
+layout (signoff-top-ir2) passed on VDD and read 2.036% on VSS at ``u_channel1`` (184.5, 50.4 um). The M8 straps now lie
+at half the bump pitch, 25 um apart for each rail, so that the M7 straps carry current over 12.5 um at most between
+them. The bumps and the configuration's sources are unchanged.
+
+Where the run stood
+-------------------
+
+The whole run inside ``make signoff`` (clean checkout of main at 34fc92e) reached the route stage. Global routing and
+repair ended with +0.3 ps of functional setup on the routed estimate, and the first shift session on the partitions'
+shift views took three minutes. The second, on their functional views, had not ended after an hour.
+
+In a session of its own on the same database, the second shift session with the delay cells freed for its hold repair
+took 7 minutes and placed 1,424 buffers, two for each PHY output, for +14.7 ps of shift hold. Its effect on functional
+setup was not measured there.

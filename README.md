@@ -6,117 +6,104 @@ and stores vectors back. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) 
 partitions under `jvu_top`, which holds the sequencer, the reduction tree, the register ring node and 16
 `fakeram_256x64` macros.
 
-**Status: `jvu_channel` signed off, `jvu_top` not signed off.** Both levels were built from a clean checkout by
-`make signoff` (RTL to GDS, views, the sign-off command on each level, then the project's checks). The partition
-gave SIGNOFF PASS. The top gave SIGNOFF FAIL with 28 checks passed, DRC, LVS, timing in both modes, crossings and
-the partitions' level check among them, and one failed: static IR drop, 2.31% against 2%. Every open item is listed
-below and in `signoff/pending`.
-
 ![jvu_top layout](doc/jvu_top.png)
 
-The routed `jvu_top` (490.8 x 171.7 um): the four partitions along the south edge, each channel's four macros above
-it, and the sequencer band under the north ports. The routed partition alone is in `doc/jvu_channel.png`. Both
-pictures are rendered from the flow's GDS by KLayout (`flow/picture.py`).
+The routed `jvu_top` of signoff-top-a (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions (light blue)
+along the south edge, the 16 macros (orange) above them, the top's standard cells (green) in the band under the north
+ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal routing
+(grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
+
+**Status: `jvu_channel` signed off; `jvu_top` not signed off.** The partition gave SIGNOFF PASS in `make signoff` from a clean checkout of main (run signoff-channel-i). The top was rebuilt on that partition, but its run of record had not ended when this revision was written, so its last verdict is still that of signoff-top-a on the earlier layout (SIGNOFF FAIL on IR drop alone). Open items are below and in `signoff/pending`.
 
 ## Targets and results
 
-`signoff-channel-f` and `signoff-top-a` are the sign-off command's whole runs inside `make signoff` from a clean
-checkout of main. `signoff-top-ir` is a run of the IR check alone on the same layout, after the top's supply
-sources gained the column of VDD bumps at x = 481 um, which the configuration had left out. The layouts come from the flow at commit 6b841ff (partition at 25ba65c, whose flow files are
-unchanged since), and the RTL from commit 4f07ab5. The project's checks name their make target and ran in the same
-`make signoff`, except flat timing, which ran after it (see Open items).
+`signoff-channel-i` is the sign-off command's whole run of the partition inside `make signoff` from a clean checkout of
+main at 34fc92e (layout from the flow at caca629, RTL from 4f07ab5). `signoff-top-a` and `signoff-top-ir2` are runs on
+the earlier top layout (flow at 6b841ff), the second of the IR check alone under the current limits. The project's
+checks name their make target, and the run records in `runs/` give their figures.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +14.1 ps | signoff-channel-f | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +6.7 ps func, +2.4 ps shift (FF) | signoff-channel-f | met |
-| setup at SS, top | 0 ps or more | +31.3 ps func, +332.0 ps shift | signoff-top-a | met |
-| hold, top, func and shift | 0 ps or more | +13.5 ps func, +3.9 ps shift (FF) | signoff-top-a | met |
-| flat timing over both levels | 0 ps or more | func: setup -22.5 ps at SS, hold -6.3 ps at FF; shift: hold -278.9 ps at the PHY inputs | make check-flat-timing | open |
-| skew in a partition domain | 80 ps | `core_clk` 112.8 ps SS, 63.7 ps FF; `ch_clk` 47.2 ps SS, 28.4 ps FF | make check-clock-targets | open |
-| `core_clk` skew across both levels | 100 ps | 180.9 ps SS, 119.7 ps FF | make check-clock-targets | open |
-| `core_clk` insertion | 600 ps | 559.6 ps SS, 347.0 ps FF | make check-clock-targets | met |
-| `ch_clk` insertion from the partition pin | 350 ps | 217.5 ps SS, 127.8 ps FF | make check-clock-targets | met |
-| Gray bus spread / bit delay | 200 ps / 1,000 ps | 7.0 ps / 170.0 ps at SS, 4.3 ps at FF | make check-gray, runs/gray_report_jvu_channel.txt | met |
-| partition pin to bank write | 14 core cycles | 10.53 cycles worst (skew run) | signoff-channel-f, bench | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-channel-f, bench | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-channel-f, bench | met |
-| partition utilization | 54% | 53.8% | signoff-channel-f, make check-design-targets | met |
-| channel between partitions | 12 um | 10.4 um | make check-design-targets | met |
-| SLVT share | 32% | 17.1% of 181,342 cells over both levels | make check-design-targets | met |
-| static IR drop | 1% partition, 2% top | 0.17% partition; top 2.03% VDD, 2.10% VSS (estimates) | signoff-channel-f, signoff-top-ir | open |
-| DRC, LVS, routing | clean | both levels clean, 0 router violations | signoff-channel-f, signoff-top-a | met |
-| partition cells | about 27,000 | 34,142 synthesized, 31,144 without buffers and ties (FP_LANES = 2) | signoff-channel-f | |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-f, signoff-top-a | met |
-| mutants | 26 of 30, 14 of 20 | partition 93.3% and 95.0%, top 93.3% and 90.0% | signoff-channel-f, signoff-top-a | met |
-| scan shift through every chain | all chains | 2 partition chains of 2,500 and 2,502 flops; 8 top chains of 2,836 to 2,837 flops through the partitions | make check-scan-shift | met |
-| four-state reset simulation | no unknown control output | none unknown | make check-reset-x | met |
-
-Partition power on the workload is 7.36 mW at the typical corner (signoff-channel-f). The macros' timing views are
-typical only, so every figure on a path through the register file is an estimate.
-
-## RTL freeze
-
-The RTL is frozen at commit 4f07ab5. The partition outline of the frozen netlist (34,142 cells, 111.456 x 90.180 um)
-is given in the specification, section Floorplan. Later RTL changes need a reason from a report, a review finding or
-a failing test. Testbench and reference-model changes since the freeze added cases for mutant survivors.
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +32.1 ps | signoff-channel-i | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +0.2 ps shift (FF) | signoff-channel-i | met |
+| `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets on the signoff-channel-i layout | met |
+| `ch_clk` skew in the partition | 80 ps | 15.0 ps SS, 10.8 ps FF | make check-clock-targets | met |
+| `ch_clk` insertion from the partition pin | 350 ps | 217.3 ps SS, 127.7 ps FF | make check-clock-targets | met |
+| partition utilization | 54% | 54.3% | make check-floorplan-jvu_channel | open |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-i (goals) | met |
+| static IR drop, partition | 1% | 0.18% VDD, 0.17% VSS | signoff-channel-i | met |
+| DRC, LVS, routing, partition | clean | clean, 0 router violations | signoff-channel-i | met |
+| partition power on the workload | | 7.34 mW at TT | signoff-channel-i | |
+| reserved M6 tracks in the partition's abstract | every third open | 470 of 470 open, no other | make check-floorplan-jvu_channel | met |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition | signoff-channel-i | met |
+| mutants | 26 of 30, 14 of 20 | partition 96.7% and 100% | signoff-channel-i | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-channel-i, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case) | signoff-channel-i, make check-netlist-bench | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-channel-i, bench | met |
+| partition cells | about 27,000 | 34,142 synthesized (FP_LANES = 2) | signoff-channel-i | |
+| top | SIGNOFF PASS | not yet judged on the current layout | | open |
 
 ## Open items
 
-- Static IR drop of the top, 2.03% on VDD and 2.10% on VSS against 2% (signoff-top-ir), in the partitions between
-  bump columns. With the partition's own 0.17%, each rail stays within the 3% of the requirements, but the top's
-  share is missed. The macros' power comes from their typical-only model, so these are estimates.
-- `core_clk` skew: 112.8 ps inside the partition at SS against 80 ps, and 180.9 ps (SS) and 119.7 ps (FF) across both
-  levels against 100 ps. Insertion is within its limits.
-- Flat timing over both levels, which the sign-off command does not judge: in func, setup -22.5 ps at SS (TNS
-  -486 ps) and hold -6.3 ps at FF, where each level alone passes. In shift, the PHY inputs miss hold by 278.9 ps (SS)
-  and 175.3 ps (FF), and 1,294 paths to the PHY outputs are timed as synchronous. In shift the partitions' channel
-  registers take scan_clk behind their clock mux, while the top's shift constraints, written against the
-  partitions' functional views, time the PHY ports against a clock at each channel clock port. These data inputs
-  carry nothing in shift. Partition views written in shift mode are needed to close it.
-- The hand-off LEFs of both levels cover M6 over the partitions, so the reserved inter-vault tracks, which both
-  layouts keep free of wires, do not show in the abstract.
-- Mutant survivors without a test: at the partition, an inverted scan enable at one operand clock gate (power only),
-  the scan clock at a channel clock mux (shift only, where the bench has no chains) and the quiet filter's count
-  (whose latency the specification does not fix); at the top, the same quiet filter count, the transmit buffer's
-  write count bit 0 and the fold order at two lanes (unreachable). The top's survivor `buffer_hold` in `cmd_ready`
-  now fails a case of the bench added after the run of record.
-- The `make signoff` run of record stopped its flat timing checks on two faults of the check script (a name clash
-  with the scan input delay cells and an option that its instance mapping did not pass on). Both were fixed and flat
-  timing was run again on the same layouts with `make check-flat-timing`; the figures above come from that run.
-- The locked cell limits of the sign-off configuration are 54,000 and 34,000 cells, twice the 27,000 and 17,000
-  planned in the requirements. They are kept as locked; the partition has 34,142 synthesized cells and the top
-  19,795 of its own.
+- The top's run of record on the current layouts. The top was rebuilt on the partition of signoff-channel-i with the
+  level balance at both corners, the PHY ports timed at the pin, shift ports timed against `scan_clk`, the partitions'
+  shift views in the flow, delay cells on the PHY outputs and M8 straps at half the bump pitch (run record
+  jvu_top_05). Its figures are in that record as far as the run had come.
+- Partition utilization, 54.3% against 54%. The PHY inputs, now timed from the `ch_clk` pin, need about 160 ps of hold
+  delay each inside the partition (about 90 um2). An earlier capture clock for the PHY registers and fixed delay-cell
+  chains were tried and saved under 6 um2 (run record jvu_channel_10).
+- Flat timing and clock targets across both levels were last measured on the earlier layouts (func setup -22.5 ps at
+  SS, hold -6.3 ps at FF; shift hold -278.9 ps at the PHY inputs; `core_clk` skew 180.9 ps SS and 119.7 ps FF, or
+  116.8 and 82.6 ps by the midpoint measure). The level balance and the shift constraints that address them are in the
+  current flow.
+- In shift the sign-off command reads the partitions' functional views, which launch the PHY outputs from the `ch_clk`
+  pin, while the partitions' registers take `scan_clk`. The top therefore carries three delay cells on each of its 712
+  PHY outputs so that hold holds in both views, and only flat timing judges the real shift paths through the partitions.
+- Mutant survivor 15 of the partition (SE inverted at the ALU clock gate): it only clocks the ALU result registers in
+  every cycle, and each IOP write still takes the result loaded in the cycle after its operand, so no port of the RTL
+  shows it in either mode; only the netlist's chains would. Survivor 107 of the top (the fold order at two lanes): at two
+  lanes every lane takes two elements of each row into partials 0 and 1, so partial 1 is always full when the fold
+  starts. A check bound into each lane in a separate build of the bench asserts it (`make check-fold`).
+- A reading of the fill protocol models against the RTL, not simulated, found places where the RTL follows a variant
+  that the models showed faulty or a rule that they do not cover: `cmd_ready` depends only on `fill_flush` at the
+  partition pin (the C3 variant, safe only through pipeline latency), `fill_flush` is low out of a core reset (against
+  C5), `stat_drained` takes separate synchronizers for the channel side's busy and flush levels with a four-cycle
+  filter, and the top aborts on a channel reset only while a transfer is open. Counterexamples C2, C4 and C5 have no
+  bench case. The bench's channel resets last 16 cycles, not the 7-cycle minimum, and the core reset case uses 50 ns,
+  not the 10 ns minimum. These need a decision and cases before the RTL changes.
+- A STORE whose result has returned can still have words in a partition's transmit buffer, and a channel reset then
+  discards them without an abort status. The specification now says so (Channel reset).
+- `make model` needs more than one free core: on one core the message model runs past the check script's five-minute
+  limit and the check fails.
+- The locked cell limits of the sign-off configuration are 54,000 and 34,000 cells, twice the 27,000 and 17,000 planned
+  in the requirements. They are kept as locked.
 
-## Using the repository
+## Building
 
-The test command, which CI runs, is
-
-    make ci
-
-It runs the flow through global placement of `jvu_channel`, `signoff run --early` on the placed partition and on the
-top's synthesized netlist, the Python model's self-tests, the receive-buffer overrun bench, the floorplan check of
-the placed partition, the four-state reset simulation, and `signoff run --only lock,design,bench,coverage,mutants`
-on both levels.
+The flow, the checks and the sign-off command run on one machine with the tools below. Every result is rebuilt from
+the committed files by `make`. Each stage keeps a digest of its inputs' content in `build/`, so that a later `make`
+repeats only the stages whose inputs changed.
 
 | target | what it does |
 |---|---|
+| `make ci` | the test command that CI runs: the flow through global placement of `jvu_channel`, the partition's views from its placed database, `signoff run --early` on the placed partition and on the top's synthesized netlist, the Python model's self-tests, the receive-buffer overrun bench, the floorplan check of the placed partition, the four-state reset simulation, and `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make place-jvu_channel`, `make place-jvu_top` | synthesis, floorplan, power grid, placement |
-| `make final-jvu_channel`, `make final-jvu_top` | scan, clock tree, routing, GDS, parasitics |
-| `make views-jvu_channel` | the partition's LEF and Liberty at SS, TT and FF, one corner a session, beside its netlist and SPEF in `build/flow-jvu_channel/` |
-| `make views-jvu_top` | the top's LEF and Liberty at SS, TT and FF in `build/flow-jvu_top/`, beside its GDS, netlist and SPEF |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's checks |
-| `make model` | the Murphi models of the fill protocol (outside CI, needs the `rumur` package) |
-| `make checks` | the project's own checks (flat timing, clock targets, Gray-bus report, scan shift, reset simulation) |
+| `make final-jvu_channel`, `make final-jvu_top` | scan, clock trees, routing, the hold swaps after extraction, GDS, parasitics and the layout picture |
+| `make views-jvu_channel`, `make views-jvu_top` | each level's LEF, and its Liberty at SS, TT and FF in `func` and in `shift`, one corner a session |
+| `make handoff` | both levels' hand-off views collected in `build/handoff/`, with the SDC of each mode as the final layout is timed (integration notes, Hand-off views) |
+| `make signoff` | both levels from RTL to GDS and views, `signoff run` on each level with its record, the project's checks and the hand-off views; it fails unless both verdicts are PASS or OPEN and every project check passes |
+| `make checks` | the project's own checks: floorplan and scan settings, design targets, four-state reset simulation, Gray-bus report, flat timing of both levels in both modes, clock targets, scan shift through every chain, the two-lane fold assertion and the skewed-clock bench on the routed netlists |
+| `make check-faults` | each project check on a bad input, which it must fail for the expected reason |
+| `make model` | the Murphi models of the fill protocol (needs the `rumur` package and more than one free core) |
 
-Tools: `signoff` (the sign-off command, which is the only judge of SIGNOFF PASS), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model`, rumur. The ASAP7 kit and its fakeram views are
-read from `$FLOW_HOME/platforms/asap7`.
+Tools: the sign-off command `signoff`, which alone gives SIGNOFF PASS; OpenROAD and OpenSTA; Yosys with `read_slang`;
+Verilator; Icarus Verilog; KLayout; Python 3; and rumur for `make model`. The ASAP7 kit and its fakeram views are read
+from `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
 - `doc/specification.rst`: the block, its clocks, resets, fill path, floorplan, budgets and verification plan
-- `doc/interface.rst`: ports, instruction and result formats, registers and the partition contract
-- `doc/integration.rst`: integration notes and hand-off views
+- `doc/interface.rst`: ports, instruction and result formats, registers, the PHY link and the partition contract
+- `doc/integration.rst`: what the block needs from the die, and the hand-off views
 - `doc/design_review.rst`: the plan's review findings and what covers each one
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table, the sign-off records and a record of each run that decided something
