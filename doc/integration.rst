@@ -40,7 +40,16 @@ operation both are 0.
 To balance ``core_clk`` across the eight vaults, the chip's tree should take the insertion below, each register's
 arrival midway between early and late, from the final layouts of the run named in the README.
 
-CLOCK_TABLE
+=====================================================  ==============  ==============  ==================================
+clock path                                             SS              FF              layout
+=====================================================  ==============  ==============  ==================================
+``core_clk`` port to the last register, both levels    559.6 ps        347.0 ps        earlier top layout (signoff-top-a)
+``core_clk`` pin of a partition to its registers,      256.1 ps        153.2 ps        signoff-channel-i
+median
+``ch_clk`` pin of a partition to its last register     217.3 ps        127.7 ps        signoff-channel-i
+=====================================================  ==============  ==============  ==================================
+
+The top's figure will change with the level balance of the current flow, whose top run had not ended.
 
 Pin map
 -------
@@ -62,7 +71,13 @@ well as in operation against ``ch_clkN``.
 Scan
 ----
 
-SCAN_PARAGRAPH
+In shift ``test_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 100 MHz. The block has eight
+chains, ``scan_in[N]`` to ``scan_out[N]``. Chains 2p and 2p+1 enter partition p in its channel domain, pass through
+one of its two chains each, and end in a share of the top's own registers in the core domain. A DLLx1 lockup latch
+sits where a chain passes from one clock domain to the next, including the entry into and exit from a partition. In the partition of signoff-channel-i its two chains hold 2,500 and
+2,502 flops with one lockup latch each, and on the earlier top layout the eight chains held 2,836 or 2,837 flops. The
+scan flops' outputs are inverted, so a pattern shifts through inverted at every flop, as ``make check-scan-shift``
+expects.
 
 Resets
 ------
