@@ -40,14 +40,26 @@ operation both are 0.
 To balance ``core_clk`` across the eight vaults, the chip's tree should take the insertion below, each register's
 arrival midway between early and late, from the final layouts of the run named in the README.
 
-=====================================================  ==============  ==============  ==================================
-clock path                                             SS              FF              layout
-=====================================================  ==============  ==============  ==================================
-``core_clk`` port to the last register, both levels    559.6 ps        347.0 ps        earlier top layout (signoff-top-a)
-``core_clk`` pin of a partition to its registers,      256.1 ps        153.2 ps        signoff-channel-i
-median
-``ch_clk`` pin of a partition to its last register     217.3 ps        127.7 ps        signoff-channel-i
-=====================================================  ==============  ==============  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - clock path
+     - SS
+     - FF
+     - layout
+   * - ``core_clk`` port to the last register, both levels
+     - 559.6 ps
+     - 347.0 ps
+     - earlier top layout (signoff-top-a)
+   * - ``core_clk`` pin of a partition to its registers, median
+     - 256.1 ps
+     - 153.2 ps
+     - signoff-channel-i
+   * - ``ch_clk`` pin of a partition to its last register
+     - 217.3 ps
+     - 127.7 ps
+     - signoff-channel-i
 
 The top's figure will change with the level balance of the current flow, whose top run had not ended.
 
@@ -131,24 +143,52 @@ Hand-off views
 ``build/handoff/jvu_channel/``. The chip needs the views of ``jvu_top``. The partition's serve flat timing and a
 review of the top. No view is kept in the repository.
 
-==============================  ======  ==========  ==========  ======================================================
-file                            level   mode        corner      content
-==============================  ======  ==========  ==========  ======================================================
-``LEVEL.gds``                   both                            the layout, with the partitions and macros merged in
-``LEVEL.lef``                   both                            the abstract, with the pins on M5 and the supply pins
-                                                                (M9 at the top, M6 in the partition); over the
-                                                                partitions every third M6 track is left open
-``LEVEL.v``                     both                            the final Verilog netlist
-``LEVEL_CORNER.spef``           both                slow, fast, the extracted parasitics (one set of extraction
-                                                    typical     rules serves every corner)
-``LEVEL_CORNER.lib``            both    ``func``    slow, fast, the timing model, each written in a session of its own
-                                                    typical     from constraints without port driving cells
-``LEVEL_shift_CORNER.lib``      both    ``shift``   slow, fast, the same in scan shift, every pin timed against
-                                                    typical     ``scan_clk``; the top's reads the partitions' shift views
-``LEVEL_func.sdc``,             both    each                    the constraints of each mode as the final layout is
-``LEVEL_shift.sdc``                                             timed, written by OpenSTA with the port delays'
-                                                                reference pins resolved
-==============================  ======  ==========  ==========  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - file
+     - level
+     - mode
+     - corner
+     - content
+   * - ``LEVEL.gds``
+     - both
+     -
+     -
+     - the layout, with the partitions and macros merged in
+   * - ``LEVEL.lef``
+     - both
+     -
+     -
+     - the abstract, with the pins on M5 and the supply pins (M9 at the top, M6 in the partition); over the partitions
+       every third M6 track is left open
+   * - ``LEVEL.v``
+     - both
+     -
+     -
+     - the final Verilog netlist
+   * - ``LEVEL_CORNER.spef``
+     - both
+     -
+     - slow, fast, typical
+     - the extracted parasitics (one set of extraction rules serves every corner)
+   * - ``LEVEL_CORNER.lib``
+     - both
+     - ``func``
+     - slow, fast, typical
+     - the timing model, each written in a session of its own from constraints without port driving cells
+   * - ``LEVEL_shift_CORNER.lib``
+     - both
+     - ``shift``
+     - slow, fast, typical
+     - the same in scan shift, every pin timed against ``scan_clk``; the top's reads the partitions' shift views
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - both
+     - each
+     -
+     - the constraints of each mode as the final layout is timed, written by OpenSTA with the port delays' reference
+       pins resolved
 
 The run that made the views is named in the README. The macros have only a typical timing view, which is derated by
 10% at the other corners, so the Liberty arcs through the register file are estimates, and so is the macros' share of
