@@ -8,37 +8,37 @@ Top ports
 
 Every port has one clock. Inputs and outputs that are not clocks or resets are timed against the clock in the table.
 
-============================  =====  =========  ===================================================
-port                          dir    clock      use
-============================  =====  =========  ===================================================
-``core_clk``                  in                main clock, 850 MHz
-``ch_clk0`` .. ``ch_clk3``    in                read strobe of channel N, 800 MHz
-``ring_clk``                  in                register ring, 100 MHz
-``scan_clk``                  in                scan shift, 100 MHz
-``core_rst_n``                in                core reset, low active, asynchronous assertion
-``ch_rst_n0`` .. ``ch_rst_n3``  in              channel N reset, low active, asynchronous assertion
-``ring_rst_n``                in                ring reset, low active, asynchronous assertion
-``ins_valid``                 in     core       instruction offered
-``ins_ready``                 out    core       instruction accepted when both are high
-``ins_data[127:0]``           in     core       instruction
-``res_valid``                 out    core       result offered
-``res_ready``                 in     core       result taken when both are high
-``res_data[63:0]``            out    core       result record
-``ring_in_valid``             in     ring       slot occupied
-``ring_in_data[47:0]``        in     ring       slot contents
-``ring_out_valid``            out    ring       slot occupied
-``ring_out_data[47:0]``       out    ring       slot contents
-``phyN_rd_valid``             in     ch_clkN    read word present
-``phyN_rd_word[143:0]``       in     ch_clkN    read word
-``phyN_cmd_valid``            out    ch_clkN    burst command present
-``phyN_cmd[31:0]``            out    ch_clkN    burst command
-``phyN_wr_valid``             out    ch_clkN    write word present
-``phyN_wr_word[143:0]``       out    ch_clkN    write word
-``test_mode``                 in     static     1 in scan shift, 0 in operation
-``scan_en``                   in     static     1 in scan shift, 0 in operation
-``scan_in[7:0]``              in     scan_clk   chain inputs
-``scan_out[7:0]``             out    scan_clk   chain outputs
-============================  =====  =========  ===================================================
+==============================  =====  =========  ===================================================
+port                            dir    clock      use
+==============================  =====  =========  ===================================================
+``core_clk``                    in                main clock, 850 MHz
+``ch_clk0`` .. ``ch_clk3``      in                read strobe of channel N, 800 MHz
+``ring_clk``                    in                register ring, 100 MHz
+``scan_clk``                    in                scan shift, 100 MHz
+``core_rst_n``                  in                core reset, low active, asynchronous assertion
+``ch_rst_n0`` .. ``ch_rst_n3``  in                channel N reset, low active, asynchronous assertion
+``ring_rst_n``                  in                ring reset, low active, asynchronous assertion
+``ins_valid``                   in     core       instruction offered
+``ins_ready``                   out    core       instruction accepted when both are high
+``ins_data[127:0]``             in     core       instruction
+``res_valid``                   out    core       result offered
+``res_ready``                   in     core       result taken when both are high
+``res_data[63:0]``              out    core       result record
+``ring_in_valid``               in     ring       slot occupied
+``ring_in_data[47:0]``          in     ring       slot contents
+``ring_out_valid``              out    ring       slot occupied
+``ring_out_data[47:0]``         out    ring       slot contents
+``phyN_rd_valid``               in     ch_clkN    read word present
+``phyN_rd_word[143:0]``         in     ch_clkN    read word
+``phyN_cmd_valid``              out    ch_clkN    burst command present
+``phyN_cmd[31:0]``              out    ch_clkN    burst command
+``phyN_wr_valid``               out    ch_clkN    write word present
+``phyN_wr_word[143:0]``         out    ch_clkN    write word
+``test_mode``                   in     static     1 in scan shift, 0 in operation
+``scan_en``                     in     static     1 in scan shift, 0 in operation
+``scan_in[7:0]``                in     scan_clk   chain inputs
+``scan_out[7:0]``               out    scan_clk   chain outputs
+==============================  =====  =========  ===================================================
 
 Instructions
 ------------
