@@ -116,19 +116,19 @@ Results
 
 Every legal or illegal instruction returns exactly one result record, in instruction order, on a cycle in which ``res_valid`` and ``res_ready`` are both high. Results wait in a four-entry queue. While it is full, no further instruction is issued, so the instruction queue fills and ``ins_ready`` falls.
 
-=============  ===========  ===============================================================
-bits           field        meaning
-=============  ===========  ===============================================================
-``[7:0]``      tag          the instruction's tag
-``[11:8]``     opcode       the instruction's opcode
-``[12]``       corrected    LOAD: a single-bit error was corrected in at least one word
+=============  =============  ===============================================================
+bits           field          meaning
+=============  =============  ===============================================================
+``[7:0]``      tag            the instruction's tag
+``[11:8]``     opcode         the instruction's opcode
+``[12]``       corrected      LOAD: a single-bit error was corrected in at least one word
 ``[13]``       uncorrectable  LOAD: at least one word had a double-bit error, or was missing (its row data is undefined)
-``[14]``       word error   LOAD: a word was missing, an unexpected word was dropped, or a receive buffer overflowed during the LOAD
-``[15]``       aborted      LOAD or STORE ended by a channel reset; its rows or DRAM words are undefined
-``[16]``       illegal      the instruction was illegal and did nothing
+``[14]``       word error     LOAD: a word was missing, an unexpected word was dropped, or a receive buffer overflowed during the LOAD
+``[15]``       aborted        LOAD or STORE ended by a channel reset; its rows or DRAM words are undefined
+``[16]``       illegal        the instruction was illegal and did nothing
 ``[31:17]``    zero
-``[63:32]``    value        FRED result (float, or unsigned count), else zero
-=============  ===========  ===============================================================
+``[63:32]``    value          FRED result (float, or unsigned count), else zero
+=============  =============  ===============================================================
 
 A dropped word is attributed to the oldest LOAD still filling, or to none when no LOAD is filling. It is always counted in the registers.
 
