@@ -34,11 +34,21 @@ read_constraints
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage route_shift_before_$shift_views
-global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {$shift_views eq "shift"} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+} else {
+    # On the functional views nearly all the repair lies on the PHY outputs' short wires at the south
+    # edge. Under incremental global routing its 3,000 buffers took over an hour, and on placement
+    # parasitics a minute, so this pass repairs on those.
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+    detailed_placement
+    estimate_parasitics -placement
+}
 check_placement -verbose
 report_stage route_shift_$shift_views
 save_stage $::env(SHIFT_TO)
