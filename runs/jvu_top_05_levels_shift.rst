@@ -1,5 +1,5 @@
 Top level: balance at both corners, PHY ports at the pin, shift views and the M8 straps
-======================================================================================
+=======================================================================================
 
 The top was rebuilt from its floorplan on the partition of run jvu_channel_10 (PHY ports timed from the ``ch_clk`` pin,
 clock gates re-hung, hold buffers swapped after extraction). Five changes went in together.
@@ -51,13 +51,41 @@ layout (signoff-top-ir2) passed on VDD and read 2.036% on VSS at ``u_channel1`` 
 at half the bump pitch, 25 um apart for each rail, so that the M7 straps carry current over 12.5 um at most between
 them. The bumps and the configuration's sources are unchanged.
 
-Where the run stood
--------------------
+Shift hold on the functional views
+----------------------------------
 
-The whole run inside ``make signoff`` (clean checkout of main at 34fc92e) reached the route stage. Global routing and
-repair ended with +0.3 ps of functional setup on the routed estimate, and the first shift session on the partitions'
-shift views took three minutes. The second, on their functional views, had not ended after an hour.
+The first whole run inside ``make signoff`` (clean checkout of main at 34fc92e) reached the route stage. Global routing
+and repair ended with +0.3 ps of functional setup on the routed estimate, and the first shift session, on the
+partitions' shift views, took three minutes. The second, on their functional views, had not ended after 66 minutes
+and was stopped. On its input database the gap read::
 
-In a session of its own on the same database, the second shift session with the delay cells freed for its hold repair
-took 7 minutes and placed 1,424 buffers, two for each PHY output, for +14.7 ps of shift hold. Its effect on functional
-setup was not measured there.
+    PROBE fast: 712 hold endpoints, tns -19308.6, phy ports 712, worst -32.8
+    PROBE slow: 712 hold endpoints, tns -10259.1, phy ports 712, worst -28.6
+
+Two variants of that session were run on the same database, each in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - time
+     - buffers
+     - shift hold
+     - functional setup after
+   * - plain buffers, incremental global routing
+     - over 66 min, stopped
+     - not known
+     - not known
+     - not known
+   * - delay cells freed, incremental global routing
+     - 7 min
+     - 1,424
+     - +14.7 ps
+     - -170 ps on the PHY outputs, after which the setup repair removed 1,921 buffers
+   * - plain buffers, placement parasitics
+     - 2 min
+     - 3,127
+     - +12.2 ps
+     - not measured
+
+The flow now takes the third, and ``make signoff`` was started again from a clean checkout at that commit.
