@@ -1,5 +1,5 @@
 Partition: clock gates by subtree delay, PHY ports at the pin, hold by threshold flavour
-======================================================================================
+========================================================================================
 
 The run of record signoff-channel-f passed, but the project's clock check read 112.8 ps of ``core_clk`` skew at SS
 against 80 ps. Per sink, the latest register, ``u_tx_buffer/entry[531]``, sat under the clock gates of transmit buffer
