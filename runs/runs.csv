@@ -23,3 +23,4 @@ jvu_channel_10_final,jvu_channel,final,32.1,0,9.3,0,0,5220,caca629,core_clk skew
 signoff-ch-g,jvu_channel,signoff,32.1,0,-0.4,0,0,5220,3b23778,whole run outside make signoff before the hold swaps: FAIL on hold/shift/FF -0.36 ps at u_dropped_sync alone
 signoff-ch-h,jvu_channel,signoff,32.1,0,0.2,0,0,5220,caca629,whole run outside make signoff: SIGNOFF PASS; mutants 96.7% and 100% (control); IR 0.18%
 signoff-channel-i,jvu_channel,signoff,32.1,0,0.2,0,0,5220,34fc92e,whole run inside make signoff from a clean checkout of main at 34fc92e: SIGNOFF PASS; hold +0.17 ps shift FF; mutants 96.7% and 100% (control); IR 0.18% VDD
+skew-bench-c,jvu_top,bench,,,,,,,fa37136,skewed-clock case on the RTL and on the routed netlists (earlier top layout of signoff-top-a with the partition of signoff-channel-i): 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_c.txt
