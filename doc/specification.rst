@@ -786,6 +786,8 @@ design. A multicycle or false path inside one clock has a proof or a testbench a
 
 The project's own scripts cover what the sign-off command does not measure. They are a scan shift simulation through
 each chain, which expects the inversion at each flop, a short four-state reset simulation in Icarus in which no control
-output is unknown after reset, flat timing across both levels from their netlists and parasitics, the report of each
-Gray pointer bus's spread and delay at SS and FF, and checks of the SLVT share, the channel width and the floorplan and
-scan settings, which CI holds to their targets. Each such check is seen to fail once on a bad input.
+output is unknown after reset, flat timing across both levels from their netlists and parasitics, the report of all 16
+Gray pointer buses' spread and delay at SS and FF over both levels, the skewed-clock case on the routed netlists of
+both levels, the two-lane fold assertion, and checks of the SLVT share, the channel width, the clock targets and the
+floorplan and scan settings, which CI holds to their targets. Each such check is seen to fail once on a bad input
+(``make check-faults``).
