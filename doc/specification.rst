@@ -789,5 +789,6 @@ each chain, which expects the inversion at each flop, a short four-state reset s
 output is unknown after reset, flat timing across both levels from their netlists and parasitics, the report of all 16
 Gray pointer buses' spread and delay at SS and FF over both levels, the skewed-clock case on the routed netlists of
 both levels, the two-lane fold assertion, and checks of the SLVT share, the channel width, the clock targets and the
-floorplan and scan settings, which CI holds to their targets. Each such check is seen to fail once on a bad input
-(``make check-faults``).
+floorplan and scan settings, which CI holds to their targets. Each such check is seen to fail once on a bad input,
+by ``make check-faults`` except the fold assertion, which failed nine of its twelve runs on a lane that never marks
+partial 1 full.
