@@ -13,7 +13,10 @@ along the south edge, the 16 macros (orange) above them, the top's standard cell
 ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal routing
 (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: `jvu_channel` signed off; `jvu_top` not signed off.** The partition gave SIGNOFF PASS in `make signoff` from a clean checkout of main (run signoff-channel-i). The top was rebuilt on that partition, but its run of record had not ended when this revision was written, so its last verdict is still that of signoff-top-a on the earlier layout (SIGNOFF FAIL on IR drop alone). Open items are below and in `signoff/pending`.
+**Status: `jvu_channel` signed off; `jvu_top` not signed off.** The partition gave SIGNOFF PASS in `make signoff` from
+a clean checkout of main (run signoff-channel-i). The top was rebuilt on that partition, and its `make signoff` run was
+still in its routing stage when this revision was committed, so the top's last verdict is that of signoff-top-a on the
+earlier layout (SIGNOFF FAIL on IR drop alone). Open items are below and in `signoff/pending`.
 
 ## Targets and results
 
