@@ -77,8 +77,7 @@ Port timing
 The budgets are those of the specification, section Timing budgets. In ``func`` the PHY ports count from the edge of
 ``ch_clkN`` at the port, and every other port from the mean clock arrival at the registers behind it. In ``shift``
 every data and scan port counts from the mean ``scan_clk`` arrival, with 2 ns in and out and no hold margin asked of
-the tester. The PHY outputs leave through three delay cells each, so that they hold in shift against ``scan_clk`` as
-well as in operation against ``ch_clkN``.
+the tester.
 
 Scan
 ----

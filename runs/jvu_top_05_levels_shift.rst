@@ -39,9 +39,9 @@ both levels in that mode. The flow's shift hold repair runs twice after global r
 views and then on their functional views, which the sign-off command reads in both modes. The functional views launch
 the PHY outputs from the ``ch_clk`` pin, up to 193 ps at SS and 124 ps at FF before the top's mean ``scan_clk`` arrival
 from which the ports count. Hold repair of that gap with plain buffers ran for 40 minutes on 712 outputs in a first
-attempt and was stopped. Three ``HB4xp67`` cells now sit between each partition PHY output pin and its port, which take
-about 250 ps at SS and leave about 80 ps of the functional output budget (probe on the clock-tree database). After
-them the gap read 28.6 ps at SS and 32.8 ps at FF on all 712 outputs, which the second shift session repairs.
+attempt and was stopped. Three ``HB4xp67`` cells were then put between each partition PHY output pin and its port,
+which took about 250 ps at SS and left about 80 ps of the functional output budget (probe on the clock-tree database).
+After them the gap still read 28.6 ps at SS and 32.8 ps at FF on all 712 outputs.
 
 Supply
 ------
@@ -89,3 +89,18 @@ Two variants of that session were run on the same database, each in a session of
      - not measured
 
 The flow now takes the third, and ``make signoff`` was started again from a clean checkout at that commit.
+
+The second whole run inside ``make signoff`` (clean checkout at e1ea02c) took the third variant. Its shift sessions
+read, on the shift views, -43.8 ps before and +8.7 ps after 123 hold buffers, and on the functional views +12.2 ps.
+A probe of that database with the functional constraints on placement parasitics then read::
+
+    PROBE setup slow: 712 endpoints, phy ports 712, worst -202.526611
+    phy0_wr_word[5] (output)              712.00  881.99 -169.99 (VIOLATED)
+
+so the three delay cells and the repair together took the PHY outputs 200 ps past their functional budget, and the
+functional setup repair of the next session ran on for over half an hour. The functional views' gap, about 290 ps at
+SS and 140 ps at FF, does not fit in the functional budget's room with cells whose FF delay is about half their SS
+delay, since the repair adds them until FF holds. The delay cells and the shift session on the functional views were
+taken out of the flow. The flow repairs shift hold on the partitions' shift views only, and the sign-off command's
+shift hold on the PHY outputs, which it times with the functional views, is expected to fail until it can read a
+hardened block's view per mode. The top has not been run with that flow.

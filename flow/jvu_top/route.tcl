@@ -51,32 +51,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# PHY output delay
-# In shift the PHY ports count from the mean scan_clk arrival at the top's registers, while the
-# partitions' functional views, which the sign-off command reads in both modes, launch the PHY outputs
-# from the ch_clk pin, up to 190 ps earlier at SS. The sign-off command reads no shift view of the
-# partitions, so a chain of delay cells between each partition's PHY output pin and its port gives that
-# hold in both views. Three cells take about 250 ps at SS and leave the functional budget about 80 ps.
-set phy_output_delay_cell HB4xp67_ASAP7_75t_$kit_primary
-set phy_output_delay_cells 3
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "jvu_channel"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![string match phy_cmd* $pin] && ![string match phy_wr* $pin]} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 2.5}]]
-        set name [string map {[ _ ] {}} [$inst getName]_$pin]
-        for {set step 0} {$step < $phy_output_delay_cells} {incr step} {
-            insert_buffer -buffer_cell $phy_output_delay_cell -net [[$iterm getNet] getName] -location $location \
-                -buffer_name ${name}_delay$step -net_name ${name}_delayed$step
-        }
-    }
-}
 detailed_placement
 
 # global route
@@ -113,10 +87,11 @@ save_stage route_global
 # hold in scan shift, after the last functional repair
 # The shift constraints time the scan links through the partitions and the data ports with budgets of their
 # own, which the functional session does not see, so their hold is repaired in a session of its own.
-puts [exec env SHIFT_VIEWS=shift SHIFT_FROM=route_global SHIFT_TO=route_shift_views \
-    openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
-puts [exec env SHIFT_VIEWS=func SHIFT_FROM=route_shift_views SHIFT_TO=route_shift \
-    openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
+# The repair reads the partitions' shift views. On their functional views, which the sign-off command
+# reads in both modes, the PHY outputs launch from the ch_clk pin up to 290 ps at SS before the top's
+# mean scan_clk arrival, and every repair of that gap broke the outputs' functional budget by up to
+# 200 ps, so it is left to the sign-off command's report.
+puts [exec openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
 
 # detailed route, in a session of its own from the repaired database
 puts [exec openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_detail.tcl 2>@1]

@@ -5,14 +5,9 @@ set flow_sdc {constraints/jvu_top_shift.sdc}
 
 # partition views
 # The partitions' shift views time their pins against the scan_clk pin, as their registers are clocked
-# in shift. The sign-off command reads their functional views in both modes, whose channel-side checks
-# follow the ch_clk pin, so hold is repaired with each kind in a session of its own.
-set shift_views $::env(SHIFT_VIEWS)
-if {$shift_views eq "shift"} {
-    set block_libs [dict create slow $channel_build/jvu_channel_shift_slow.lib \
-        fast $channel_build/jvu_channel_shift_fast.lib]
-}
-open_stage $::env(SHIFT_FROM)
+# in shift.
+set block_libs [dict create slow $channel_build/jvu_channel_shift_slow.lib fast $channel_build/jvu_channel_shift_fast.lib]
+open_stage route_global
 # The clock gates' SE pins are held high in shift, and OpenSTA passes no clock edge through an ICG whose
 # SE is held at 1, so every gated register would go untimed. The sign-off command times them, so
 # scan_en is left free here, which times both the scan and the data inputs of every flop.
@@ -33,22 +28,12 @@ estimate_parasitics -global_routing
 read_constraints
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-report_stage route_shift_before_$shift_views
-if {$shift_views eq "shift"} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-} else {
-    # On the functional views nearly all the repair lies on the PHY outputs' short wires at the south
-    # edge. Under incremental global routing its 3,000 buffers took over an hour, and on placement
-    # parasitics a minute, so this pass repairs on those.
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-    detailed_placement
-    estimate_parasitics -placement
-}
+report_stage route_shift_before
+global_route -start_incremental
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement -verbose
-report_stage route_shift_$shift_views
-save_stage $::env(SHIFT_TO)
+report_stage route_shift
+save_stage route_shift

@@ -50,8 +50,8 @@ checks name their make target, and the run records in `runs/` give their figures
 
 - The top's run of record on the current layouts. The top was rebuilt on the partition of signoff-channel-i with the
   level balance at both corners, the PHY ports timed at the pin, shift ports timed against `scan_clk`, the partitions'
-  shift views in the flow, delay cells on the PHY outputs and M8 straps at half the bump pitch (run record
-  jvu_top_05). Its figures are in that record as far as the run had come.
+  shift views in the flow and M8 straps at half the bump pitch (run record jvu_top_05). Its figures are in that record
+  as far as the runs had come. The top has not been run with the flow of the last commit.
 - Partition utilization, 54.3% against 54%. The PHY inputs, now timed from the `ch_clk` pin, need about 160 ps of hold
   delay each inside the partition (about 90 um2). An earlier capture clock for the PHY registers and fixed delay-cell
   chains were tried and saved under 6 um2 (run record jvu_channel_10).
@@ -60,8 +60,11 @@ checks name their make target, and the run records in `runs/` give their figures
   116.8 and 82.6 ps by the midpoint measure). The level balance and the shift constraints that address them are in the
   current flow.
 - In shift the sign-off command reads the partitions' functional views, which launch the PHY outputs from the `ch_clk`
-  pin, while the partitions' registers take `scan_clk`. The top therefore carries three delay cells on each of its 712
-  PHY outputs so that hold holds in both views, and only flat timing judges the real shift paths through the partitions.
+  pin, while the partitions' registers take `scan_clk` behind their clock muxes. Against the top's mean `scan_clk`
+  arrival those views miss hold on the 712 PHY outputs by up to about 290 ps at SS. Delay cells and hold repair on
+  those outputs broke their functional budget by up to 200 ps, so the flow now repairs shift hold on the partitions'
+  shift views only, and the sign-off command's shift hold on the PHY outputs is expected to fail until it can read a
+  hardened block's view per mode. Flat timing of both netlists in shift judges the real paths.
 - Mutant survivor 15 of the partition (SE inverted at the ALU clock gate): it only clocks the ALU result registers in
   every cycle, and each IOP write still takes the result loaded in the cycle after its operand, so no port of the RTL
   shows it in either mode; only the netlist's chains would. Survivor 107 of the top (the fold order at two lanes): at two
