@@ -24,3 +24,4 @@ signoff-ch-g,jvu_channel,signoff,32.1,0,-0.4,0,0,5220,3b23778,whole run outside 
 signoff-ch-h,jvu_channel,signoff,32.1,0,0.2,0,0,5220,caca629,whole run outside make signoff: SIGNOFF PASS; mutants 96.7% and 100% (control); IR 0.18%
 signoff-channel-i,jvu_channel,signoff,32.1,0,0.2,0,0,5220,34fc92e,whole run inside make signoff from a clean checkout of main at 34fc92e: SIGNOFF PASS; hold +0.17 ps shift FF; mutants 96.7% and 100% (control); IR 0.18% VDD
 skew-bench-c,jvu_top,bench,,,,,,,fa37136,skewed-clock case on the RTL and on the routed netlists (earlier top layout of signoff-top-a with the partition of signoff-channel-i): 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_c.txt
+signoff-channel-j,jvu_channel,signoff,32.1,0,0.2,0,0,5220,e1ea02c,whole run inside a second make signoff from a clean checkout at e1ea02c (same partition layout): SIGNOFF PASS with the same figures; that make signoff's top run was stopped in its routing stage
