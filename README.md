@@ -41,7 +41,7 @@ checks name their make target, and the run records in `runs/` give their figures
 | coverage | 90% lines and branches | 99.1% / 99.0% partition | signoff-channel-i | met |
 | mutants | 26 of 30, 14 of 20 | partition 96.7% and 100% | signoff-channel-i | met |
 | fill rate | 51.2 GB/s | 51.2 GB/s | signoff-channel-i, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case) | signoff-channel-i, make check-netlist-bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-channel-i, skew-bench-c | met |
 | FRED latency, two lanes | 330 cycles | 286 cycles | signoff-channel-i, bench | met |
 | partition cells | about 27,000 | 34,142 synthesized (FP_LANES = 2) | signoff-channel-i | |
 | top | SIGNOFF PASS | not yet judged on the current layout | | open |
