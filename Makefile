@@ -102,7 +102,9 @@ final-%: route-%
 VIEWS_FROM ?= $(if $(wildcard $(BUILD)/flow-jvu_channel/final.odb),final,place)
 views_spef = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/flow-$(1)/final_$(2).spef)
 # Shift views time every pin against scan_clk. The top's flow reads the partition's for its shift hold
-# repair, and the hand-off gives both.
+# repair, and the hand-off gives both. The sign-off command reads one view of a hardened block for every
+# mode, so the views of both modes are also joined into one, in which the modes differ by the clock pin
+# that each arc starts from (ch_clk and core_clk in func, scan_clk in shift).
 views-%: $(VIEWS_FROM)-%
 	@for corner in $(corners); do \
 		$(call stage,views-$$corner,$*) --inputs $(BUILD)/flow-$*/$(VIEWS_FROM).odb $(call views_spef,$*,$$corner) \
@@ -116,10 +118,14 @@ views-%: $(VIEWS_FROM)-%
 			--outputs $(BUILD)/flow-$*/$*_shift_$$corner.lib -- \
 			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) VIEW_MODE=shift \
 			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
+		$(call stage,views-modes-$$corner,$*) --inputs $(BUILD)/flow-$*/$*_$$corner.lib \
+			$(BUILD)/flow-$*/$*_shift_$$corner.lib flow/merge_views.py --outputs $(BUILD)/flow-$*/$*_modes_$$corner.lib -- \
+			$(PYTHON) flow/merge_views.py --func $(BUILD)/flow-$*/$*_$$corner.lib --shift $(BUILD)/flow-$*/$*_shift_$$corner.lib \
+			--clock scan_clk --library $*_modes_$$corner --out $(BUILD)/flow-$*/$*_modes_$$corner.lib || exit 1; \
 	done
 
-# hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty of each corner, Liberty in shift
-# mode, and the SDC of each mode as the final layout is timed
+# hand-off views of both levels: GDS, LEF, netlist, SPEF and Liberty of each corner in func, in shift
+# and in both modes, and the SDC of each mode as the final layout is timed
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: views-jvu_channel views-jvu_top
@@ -136,7 +142,7 @@ handoff: views-jvu_channel views-jvu_top
 		for corner in $(corners); do \
 			cp $(BUILD)/flow-$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 			cp $(BUILD)/flow-$$level/$${level}_$$corner.lib $(BUILD)/flow-$$level/$${level}_shift_$$corner.lib \
-				$(HANDOFF)/$$level/; \
+				$(BUILD)/flow-$$level/$${level}_modes_$$corner.lib $(HANDOFF)/$$level/; \
 		done; \
 	done
 	@ls $(HANDOFF)/*

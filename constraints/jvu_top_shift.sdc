@@ -2,13 +2,9 @@ source /opt/signoff/sdc.tcl
 
 # clocks
 # In shift every register of both levels takes scan_clk, the partitions' channel registers through
-# their clock muxes, so every data and scan port is timed against scan_clk. The partitions' functional
-# views still check their channel-side pins against the ch_clk pin, so each channel clock port carries
-# a clock here too, which no port delay names.
+# their clock muxes, so every data and scan port is timed against scan_clk. The channel clock ports
+# clock nothing and carry no clock here.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-foreach channel {0 1 2 3} {
-    create_clock -name scan_ch_clk$channel -period 10000 [get_ports ch_clk$channel]
-}
 # The ring node's registers take scan_clk through a clock mux of their own. This clock at the mux
 # output gives the ring ports a reference at those registers.
 create_generated_clock -name scan_ring_clk -source [get_ports scan_clk] -combinational \
@@ -89,8 +85,3 @@ set_max_delay -ignore_clock_latency 1000 -from $held_request -to $core_registers
 set_false_path -hold -from $held_request -to $core_registers
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_ring_node/held_*}] -to [get_clocks scan_ring_clk]
 set_false_path -hold -from [get_cells {u_ring_node/held_*}] -to [get_clocks scan_ring_clk]
-set channel_controls [get_cells {u_bank_control/fill_lead* u_bank_control/fill_flush* g_channel_reset*.last*
-    u_csr/phy_latency*}]
-set channel_clocks [get_clocks {scan_ch_clk0 scan_ch_clk1 scan_ch_clk2 scan_ch_clk3}]
-set_max_delay -ignore_clock_latency 1000 -from $channel_controls -to $channel_clocks
-set_false_path -hold -from $channel_controls -to $channel_clocks

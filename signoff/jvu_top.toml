@@ -20,14 +20,7 @@ sdc = ["constraints/jvu_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/jvu_top_shift.sdc"]
 
-# clocks of the scan shift mode beside scan_clk: each channel clock port as the tester drives it, and
-# the ring node's copy of scan_clk behind its clock mux
-[[timing.clock]]
-name = "scan_ch_clk*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.035]
-
+# the ring node's copy of scan_clk behind its clock mux, the one clock of the scan shift mode beside scan_clk
 [[timing.clock]]
 name = "scan_ring_clk"
 modes = ["shift"]
@@ -134,11 +127,13 @@ sources.VSS = [
 name = "fakeram_256x64"
 model = ["tb/jvu_bank_log_pkg.sv", "tb/fakeram_256x64.sv"]
 
+# Each view joins the functional and shift views of one corner, so that the command times every mode
+# from the clock pin that reaches the partition's registers in that mode.
 [[macro]]
 name = "jvu_channel"
 lef = "$channel/jvu_channel.lef"
 gds = "$channel/final.gds"
-lib = { slow = "$channel/jvu_channel_slow.lib", fast = "$channel/jvu_channel_fast.lib", typical = "$channel/jvu_channel_typical.lib" }
+lib = { slow = "$channel/jvu_channel_modes_slow.lib", fast = "$channel/jvu_channel_modes_fast.lib", typical = "$channel/jvu_channel_modes_typical.lib" }
 
 # scan, added to the netlist after synthesis
 [[inserted]]

@@ -87,10 +87,7 @@ save_stage route_global
 # hold in scan shift, after the last functional repair
 # The shift constraints time the scan links through the partitions and the data ports with budgets of their
 # own, which the functional session does not see, so their hold is repaired in a session of its own.
-# The repair reads the partitions' shift views. On their functional views, which the sign-off command
-# reads in both modes, the PHY outputs launch from the ch_clk pin up to 290 ps at SS before the top's
-# mean scan_clk arrival, and every repair of that gap broke the outputs' functional budget by up to
-# 200 ps, so it is left to the sign-off command's report.
+# The repair reads the partitions' shift views.
 puts [exec openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/route_shift.tcl 2>@1]
 
 # detailed route, in a session of its own from the repaired database
