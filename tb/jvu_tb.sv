@@ -7,6 +7,7 @@ module jvu_tb;
   localparam realtime CORE_RESET_LENGTH = 50.0;
   localparam realtime CORE_RESET_MINIMUM = 10.0;
   localparam int CHANNEL_RESET_CYCLES = 16;
+  localparam int CHANNEL_RESET_MINIMUM = 7;
   localparam realtime RING_RESET_LENGTH = 40.0;
   localparam int CORE_RESET_EDGES = 6;
   localparam int PIN_TO_BANK_LIMIT = 14;
@@ -412,6 +413,7 @@ module jvu_tb;
   } result_t;
 
   result_t results [$];
+  logic [63:0] result_by_id [int];
   int ready_mode = 0;
   int ready_percent = 100;
   int ready_low_length = 0;
@@ -1212,6 +1214,7 @@ module jvu_tb;
       return;
     end
     id = outstanding.pop_front();
+    result_by_id[id] = result.data;
 
     if (case_run && ins[id].program_index >= 0 && case_results.exists(ins[id].program_index))
       expected = case_results[ins[id].program_index];
@@ -1548,15 +1551,18 @@ module jvu_tb;
     return 1;
   endfunction
 
-  task automatic wait_idle(string what);
+  bit idle_timeout = 0;
+
+  task automatic wait_idle(string what, int limit = 200000);
     int cycles = 0;
     while (offer_queue.size() > 0 || acceptances.size() > 0 || outstanding.size() > 0 || results.size() > 0
            || !phys_idle() || res_valid) begin
       @(posedge core_clk);
       cycles++;
-      if (cycles > 200000) begin
+      if (cycles > limit) begin
         error($sformatf("%s: not idle after %0d core cycles (%0d to offer, %0d outstanding)", what, cycles,
                         offer_queue.size(), outstanding.size()));
+        idle_timeout = 1;
         return;
       end
     end
@@ -1615,7 +1621,7 @@ module jvu_tb;
     join_none
   endtask
 
-  task automatic pulse_channel_reset(int channel, realtime offset);
+  task automatic pulse_channel_reset(int channel, realtime offset, int cycles = CHANNEL_RESET_CYCLES);
     reset_event_t entry;
     #(offset);
     set_channel_reset(channel, 0);
@@ -1624,7 +1630,7 @@ module jvu_tb;
     entry.channel = channel;
     reset_events.push_back(entry);
     channel_windows[channel].push_back('{$realtime, 1.0e12});
-    #(CHANNEL_RESET_CYCLES * channel_period[channel]);
+    #(cycles * channel_period[channel]);
     set_channel_reset(channel, 1);
     channel_windows[channel][$].released = $realtime;
   endtask
@@ -1657,6 +1663,20 @@ module jvu_tb;
 
   function automatic void offer(logic [127:0] bits);
     offer_queue.push_back(bits);
+  endfunction
+
+  // instructions are numbered in the order in which they are accepted, which is the order of offers
+  function automatic int next_instruction_id();
+    return accepted_count + offer_queue.size();
+  endfunction
+
+  // a LOAD that must end without abort or error, after wait_idle has taken its result
+  function automatic void expect_clean_load(int id, string what);
+    if (!result_by_id.exists(id))
+      error($sformatf("%s: LOAD #%0d returned no result", what, id));
+    else if (result_by_id[id][16:12] != 0)
+      error($sformatf("%s: %s returned %016h, expected no abort and no error status", what, describe(id),
+                      result_by_id[id]));
   endfunction
 
   int tag_counter = 0;
@@ -2637,6 +2657,168 @@ module jvu_tb;
     word_error_events_uncertain = 1;
   endtask
 
+  // lead_after_channel_reset: one channel leads by two words, because the others' clocks pause for two cycles, and
+  // delays a read command; a channel reset of minimum length on another channel aborts the fill before that burst's
+  // first word is due, and the next LOAD with the same lead must delay the leader's read command by one cycle again
+  task automatic hold_back_others(int leader);
+    for (int c = 0; c < 4; c++)
+      if (c != leader)
+        pause_cycles[c] = 2;
+  endtask
+
+  task automatic run_lead_after_reset();
+    phy_latency = 40;
+    fill_dram(0, 4096);
+    start_run();
+    offer_gap_max = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int leader = trial;
+      int victim = (trial + 1 + trial % 3) % 4;
+      int id;
+      int cycles = 0;
+      longint earlier_gaps;
+      realtime seen;
+      realtime due;
+
+      // first LOAD, aborted while the delayed burst is outstanding
+      offer_load(trial, 512 * trial, 0, 128);
+      wait_words(leader, 24);
+      earlier_gaps = gap_cycles[leader];
+      hold_back_others(leader);
+      while (gap_cycles[leader] == earlier_gaps && cycles < 400) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (gap_cycles[leader] == earlier_gaps) begin
+        error($sformatf("lead_after_channel_reset: channel %0d never delayed a read command while it led by two words",
+                        leader));
+        continue;
+      end
+      seen = $realtime;
+      due = seen - core_period + (phy_latency - 1) * channel_period[leader];
+      pulse_channel_reset(victim, 0.29 * trial, CHANNEL_RESET_MINIMUM);
+      if ($realtime + 4 * channel_period[leader] > due)
+        error($sformatf("lead_after_channel_reset: the reset of channel %0d ended at %0.3f ns, too late for an abort before the delayed burst's first word at %0.3f ns",
+                        victim, $realtime, due));
+      wait_idle("lead_after_channel_reset", 20000);
+      if (idle_timeout)
+        finish_run();
+
+      // second LOAD with the same lead
+      earlier_gaps = gap_cycles[leader];
+      id = next_instruction_id();
+      offer_load((trial + 1) % 4, 512 * trial + 256, 0, 128);
+      wait_words(leader, 24);
+      hold_back_others(leader);
+      wait_idle("lead_after_channel_reset", 20000);
+      if (idle_timeout)
+        finish_run();
+      if (gap_cycles[leader] - earlier_gaps != 1)
+        error($sformatf("lead_after_channel_reset: after the abort channel %0d delayed its read commands by %0d cycles for a lead of two words, expected 1",
+                        leader, gap_cycles[leader] - earlier_gaps));
+      expect_clean_load(id, "lead_after_channel_reset");
+    end
+    error_dropped_may = 4'hF;
+    word_error_events_uncertain = 1;
+    note("lead_after_channel_reset done");
+  endtask
+
+  // reset_at_flush_end: a channel reset of minimum length asserted in each core cycle of a window that holds the end
+  // of a drain, after an abort and after a core reset of minimum length, and two LOADs offered as that reset ends,
+  // which the top must hold until the channel is out of reset and drained; in half of the trials two LOADs already
+  // wait in the queue for the drain, and those may be aborted
+  task automatic reset_then_two_loads(int channel, int step, string what);
+    int first_id;
+    pulse_channel_reset(channel, 0.2 + 0.03 * step, CHANNEL_RESET_MINIMUM);
+    first_id = next_instruction_id();
+    offer_load(channel, random_range(0, 4000), 0, 32);
+    offer_load((channel + 2) % 4, random_range(0, 4000), 64, 32);
+    wait_idle(what, 20000);
+    if (idle_timeout)
+      finish_run();
+    expect_clean_load(first_id, what);
+    expect_clean_load(first_id + 1, what);
+  endtask
+
+  task automatic run_reset_at_flush_end();
+    phy_latency = 12;
+    fill_dram(0, 8192);
+    start_run();
+    offer_gap_max = 0;
+
+    // after an abort, whose drain ends some 20 core cycles after the quiet time of the first reset
+    for (int trial = 0; trial < 48; trial++) begin
+      int step = trial % 24;
+      int first = trial % 4;
+      int second = (trial + 1 + trial / 4 % 3) % 4;
+      offer_load(trial % 4, random_range(0, 4000), 0, 128);
+      wait_words(first, 30);
+      pulse_channel_reset(first, 0.09 * step, CHANNEL_RESET_MINIMUM);
+      if (trial >= 24) begin
+        offer_load((trial + 1) % 4, random_range(0, 4000), 0, 48);
+        offer_load((trial + 3) % 4, random_range(0, 4000), 16, 48);
+      end
+      #(CHANNEL_QUIET_CYCLES * channel_period[first]);
+      core_cycles_wait(8 + step);
+      reset_then_two_loads(second, step, "reset_at_flush_end after an abort");
+    end
+    note("reset_at_flush_end after an abort done");
+
+    // after a core reset from idle
+    for (int trial = 0; trial < 32; trial++) begin
+      int step = trial % 16;
+      int second = (trial + trial / 4) % 4;
+      fork
+        pulse_core_reset(step / 16.0, CORE_RESET_MINIMUM);
+      join_none
+      #(1.0);
+      wait (!core_rst_n);
+      wait (core_rst_n);
+      if (trial >= 16) begin
+        offer_load((trial + 1) % 4, random_range(0, 4000), 0, 48);
+        offer_load((trial + 3) % 4, random_range(0, 4000), 16, 48);
+      end
+      core_cycles_wait(4 + step);
+      reset_then_two_loads(second, step, "reset_at_flush_end after a core reset");
+    end
+    note("reset_at_flush_end after a core reset done");
+    error_dropped_may = 4'hF;
+    word_error_events_uncertain = 1;
+  endtask
+
+  // core_reset_in_flush: a channel reset of minimum length in mid-LOAD starts an abort, and a core reset of minimum
+  // length comes while fill_flush is high, at points spread over the drain; a LOAD offered in the first cycle after
+  // the core reset must complete with good status
+  task automatic run_core_reset_in_flush();
+    phy_latency = 12;
+    fill_dram(0, 8192);
+    start_run();
+    offer_gap_max = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int channel = trial % 4;
+      int id;
+      offer_load(trial % 4, random_range(0, 4000), 0, 128);
+      wait_words(channel, 30 + 3 * trial);
+      pulse_channel_reset(channel, trial * channel_period[channel] / 12.0, CHANNEL_RESET_MINIMUM);
+      #(2.0 + 8.0 * trial);
+      fork
+        pulse_core_reset(trial / 12.0, CORE_RESET_MINIMUM);
+      join_none
+      #(1.0);
+      wait (!core_rst_n);
+      wait (core_rst_n);
+      id = next_instruction_id();
+      offer_load((trial + 1) % 4, random_range(0, 4000), 0, 128);
+      wait_idle("core_reset_in_flush", 20000);
+      if (idle_timeout)
+        finish_run();
+      expect_clean_load(id, "core_reset_in_flush");
+    end
+    error_dropped_may = 4'hF;
+    word_error_events_uncertain = 1;
+    note("core_reset_in_flush done");
+  endtask
+
   // scan shift at the end of a run, with inputs and resets moving between scan_clk edges
   // shift_clocks: a FRED of four rows is in progress when the mode changes; without chains (scan_out never moves)
   // every register takes scan_clk as a functional clock, so the partitions' lanes and read-out go on and the FRED
@@ -2699,6 +2881,9 @@ module jvu_tb;
       "ring": run_ring();
       "faults": run_faults();
       "resets": run_resets();
+      "lead_after_channel_reset": run_lead_after_reset();
+      "reset_at_flush_end": run_reset_at_flush_end();
+      "core_reset_in_flush": run_core_reset_in_flush();
       "random": begin
         offer_gap_max = 3;
         ready_mode = 1;
