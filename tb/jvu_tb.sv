@@ -1185,11 +1185,13 @@ module jvu_tb;
 
   // an aborted instruction completes only once every partition is drained, and a partition stays not drained for the
   // quiet time after its channel reset ends
+  // A reset asserted less than its minimum length before the result is left out, because the top may have ended the
+  // drain before that reset reached it.
   function automatic void check_abort_timing(realtime stamp, int id);
     for (int c = 0; c < 4; c++)
       foreach (channel_windows[c][i]) begin
         reset_window_t window = channel_windows[c][i];
-        if (window.asserted >= stamp)
+        if (window.asserted >= stamp - CHANNEL_RESET_MINIMUM * channel_period[c])
           continue;
         if (window.released > stamp)
           error($sformatf("aborted result of %s while channel %0d is still in reset", describe(id), c));
