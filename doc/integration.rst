@@ -182,6 +182,14 @@ review of the top. No view is kept in the repository.
      - ``shift``
      - slow, fast, typical
      - the same in scan shift, every pin timed against ``scan_clk``; the top's reads the partitions' shift views
+   * - ``LEVEL_modes_CORNER.lib``
+     - both
+     - both
+     - slow, fast, typical
+     - the arcs of both views in one, each mode's starting from the clock pin that reaches the registers in that mode
+       (``core_clk``, ``ch_clkN`` or ``ring_clk`` in ``func``, ``scan_clk`` in ``shift``), for a tool that reads one
+       view of a hardened block in every mode; the constraints must then hold the other mode's clock pins at 0, as
+       the top's ``jvu_top_MODE.sdc`` of the hand-off does for its partitions
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - both
      - each

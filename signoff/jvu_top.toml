@@ -14,11 +14,11 @@ gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/jvu_top_func.sdc"]
+sdc = ["constraints/jvu_top_func.sdc", "constraints/jvu_top_joined_views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jvu_top_shift.sdc"]
+sdc = ["constraints/jvu_top_shift.sdc", "constraints/jvu_top_joined_views.sdc"]
 
 # the ring node's copy of scan_clk behind its clock mux, the one clock of the scan shift mode beside scan_clk
 [[timing.clock]]
