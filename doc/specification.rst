@@ -404,8 +404,10 @@ unexpected. So that none of them falls in a due cycle of a new burst, ``jvu_phy_
 cycles after the channel reset ends (the longest PHY latency of 63 cycles plus the longest burst of 16), and
 ``stat_drained`` stays low for that time. By then the last word of any earlier burst has been due.
 
-An IOP or FRED in progress is not affected by a channel reset. No LOAD or STORE starts while any channel is in reset,
-and no LOAD starts while any channel is not drained. Entries of a STORE that has already returned its result and still
+An IOP or FRED in progress is not affected by a channel reset. No LOAD or STORE starts while the top sees
+``stat_ch_reset`` of any channel, and no LOAD starts while any channel is not drained. A LOAD or STORE that starts
+after ``ch_rst_nN`` is asserted but before ``stat_ch_reset`` reaches the top (within the channel reset's minimum
+length) is aborted like one in progress. Entries of a STORE that has already returned its result and still
 wait in the reset partition's transmit buffer are discarded without an abort status, so those DRAM words are
 undefined.
 

@@ -671,6 +671,14 @@ module jvu_tb;
     expected_burst_t burst;
     entry.id = instruction_count;
     entry.accept_stamp = accepted.stamp;
+
+    // a channel reset takes up to its minimum length to reach the top, which can start this instruction before then
+    // and abort it
+    for (int c = 0; c < 4; c++)
+      if (channel_windows[c].size() > 0 && channel_windows[c][$].asserted <= accepted.stamp
+          && accepted.stamp - channel_windows[c][$].asserted < CHANNEL_RESET_MINIMUM * channel_period[c])
+        entry.unsure = 1;
+
     if (case_run)
       entry.program_index = instruction_count;
     instruction_count++;
@@ -1625,13 +1633,18 @@ module jvu_tb;
 
   task automatic pulse_channel_reset(int channel, realtime offset, int cycles = CHANNEL_RESET_CYCLES);
     reset_event_t entry;
+    reset_window_t window;
     #(offset);
     set_channel_reset(channel, 0);
     entry.stamp = $realtime;
     entry.kind = CHANNEL_ASSERT;
     entry.channel = channel;
     reset_events.push_back(entry);
-    channel_windows[channel].push_back('{$realtime, 1.0e12});
+
+    // fill the window field by field, because the simulator rounds $realtime to whole ns in an assignment pattern
+    window.asserted = $realtime;
+    window.released = 1.0e12;
+    channel_windows[channel].push_back(window);
     #(cycles * channel_period[channel]);
     set_channel_reset(channel, 1);
     channel_windows[channel][$].released = $realtime;
@@ -2668,11 +2681,15 @@ module jvu_tb;
         pause_cycles[c] = 2;
   endtask
 
-  task automatic run_lead_after_reset();
-    phy_latency = 40;
-    fill_dram(0, 4096);
+  // fill protocol counterexamples C2, C4 and C5, alone or after the other reset cases in the run resets
+  task automatic start_protocol_run(int latency);
+    phy_latency = latency;
+    fill_dram(0, 8192);
     start_run();
     offer_gap_max = 0;
+  endtask
+
+  task automatic run_lead_after_reset();
     for (int trial = 0; trial < 4; trial++) begin
       int leader = trial;
       int victim = (trial + 1 + trial % 3) % 4;
@@ -2743,11 +2760,6 @@ module jvu_tb;
   endtask
 
   task automatic run_reset_at_flush_end();
-    phy_latency = 12;
-    fill_dram(0, 8192);
-    start_run();
-    offer_gap_max = 0;
-
     // after an abort, whose drain ends some 20 core cycles after the quiet time of the first reset
     for (int trial = 0; trial < 48; trial++) begin
       int step = trial % 24;
@@ -2792,10 +2804,6 @@ module jvu_tb;
   // length comes while fill_flush is high, at points spread over the drain; a LOAD offered in the first cycle after
   // the core reset must complete with good status
   task automatic run_core_reset_in_flush();
-    phy_latency = 12;
-    fill_dram(0, 8192);
-    start_run();
-    offer_gap_max = 0;
     for (int trial = 0; trial < 12; trial++) begin
       int channel = trial % 4;
       int id;
@@ -2882,10 +2890,26 @@ module jvu_tb;
       "backpressure": run_backpressure();
       "ring": run_ring();
       "faults": run_faults();
-      "resets": run_resets();
-      "lead_after_channel_reset": run_lead_after_reset();
-      "reset_at_flush_end": run_reset_at_flush_end();
-      "core_reset_in_flush": run_core_reset_in_flush();
+      "resets": begin
+        run_resets();
+        run_reset_at_flush_end();
+        run_core_reset_in_flush();
+        phy_latency = 40;
+        ring_write(8'h01, phy_latency);
+        run_lead_after_reset();
+      end
+      "lead_after_channel_reset": begin
+        start_protocol_run(40);
+        run_lead_after_reset();
+      end
+      "reset_at_flush_end": begin
+        start_protocol_run(12);
+        run_reset_at_flush_end();
+      end
+      "core_reset_in_flush": begin
+        start_protocol_run(12);
+        run_core_reset_in_flush();
+      end
       "random": begin
         offer_gap_max = 3;
         ready_mode = 1;
@@ -2910,7 +2934,11 @@ module jvu_tb;
   end
 
   // watchdog
+  // the run resets also holds the fill protocol cases, which take it past 70 us
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "resets")
+      watchdog_ns = 100000.0;
     #(watchdog_ns);
     error($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
     finish_run();
