@@ -70,13 +70,24 @@ checks name their make target, and the run records in `runs/` give their figures
   shows it in either mode; only the netlist's chains would. Survivor 107 of the top (the fold order at two lanes): at two
   lanes every lane takes two elements of each row into partials 0 and 1, so partial 1 is always full when the fold
   starts. A check bound into each lane in a separate build of the bench asserts it (`make check-fold`).
-- A reading of the fill protocol models against the RTL, not simulated, found places where the RTL follows a variant
-  that the models showed faulty or a rule that they do not cover: `cmd_ready` depends only on `fill_flush` at the
-  partition pin (the C3 variant, safe only through pipeline latency), `fill_flush` is low out of a core reset (against
-  C5), `stat_drained` takes separate synchronizers for the channel side's busy and flush levels with a four-cycle
-  filter, and the top aborts on a channel reset only while a transfer is open. Counterexamples C2, C4 and C5 have no
-  bench case. The bench's channel resets last 16 cycles, not the 7-cycle minimum, and the core reset case uses 50 ns,
-  not the 10 ns minimum. These need a decision and cases before the RTL changes.
+- A reading of the fill protocol models against the RTL found places where the RTL follows a variant that the models
+  showed faulty or a rule that they do not cover: `cmd_ready` depends only on `fill_flush` at the partition pin (the C3
+  variant, safe only through pipeline latency), `fill_flush` is low out of a core reset (against C5), `stat_drained`
+  takes separate synchronizers for the channel side's busy and flush levels with a four-cycle filter, and the top aborts
+  on a channel reset only while a transfer is open. The bench cases of C2, C4 and C5 (`lead_after_channel_reset`,
+  `reset_at_flush_end`, `core_reset_in_flush`, with channel and core resets of minimum length) pass on the RTL. The C4
+  case showed that the RTL does not follow the rule that a partition holds its idle and flushed levels low while it
+  sees `stat_ch_reset`: a partition shows `stat_drained` beside `stat_ch_reset` for some core cycles after its channel
+  reset is asserted, and for the whole reset outside a flush. Four drains of that case ended in such a cycle. No check
+  at the top's ports can tell them from a reset that came after the drain, so the run passes. A check on the
+  partition's pins (never `stat_drained` with `stat_ch_reset`) would fail on this RTL and is not written yet. The C2
+  case cannot tell the two forms of the release rule apart on this RTL, since its ignore state counts down from the PHY
+  latency. These need an RTL decision.
+- Listed miss: the C4 case fails on some seeds with "aborted result of #N LOAD ... 0.2 channel cycles after the reset of
+  channel 3 ended, within its 79-cycle quiet time": alone (`+test=reset_at_flush_end`) on 8 of seeds 1 to 40, and in
+  the run `resets`, which holds the three cases after the other reset cases, on 8 of seeds 1 to 12. It has not been
+  traced. It may be the `stat_drained` deviation above seen at the ports, or a bench tolerance that leaves out the
+  time from the drain's end to the result. The sign-off runs use seed 1, which passes.
 - A STORE whose result has returned can still have words in a partition's transmit buffer, and a channel reset then
   discards them without an abort status. The specification now says so (Channel reset).
 - `make model` needs more than one free core: on one core the message model runs past the check script's five-minute
