@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 # The kit has one set of extraction rules, so the three corners share one extraction.
 exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@1
 
-# hold misses of the extracted layout, shift mode first
+# slew and hold misses of the extracted layout, shift mode first
 file delete -force $build/final_swaps.txt
+exec openroad -exit -no_init -threads $::env(THREADS) flow/eco_slew.tcl >@stdout 2>@1
 foreach mode {shift func} {
     exec env ECO_MODE=$mode openroad -exit -no_init -threads $::env(THREADS) flow/eco_hold.tcl >@stdout 2>@1
 }
@@ -16,7 +17,7 @@ foreach mode {shift func} {
 read_views {slow fast typical}
 read_db $build/route.odb
 source flow/swaps.tcl
-puts "[apply_swaps $build/final_swaps.txt] cells swapped to their regular-threshold twins"
+puts "[apply_swaps $build/final_swaps.txt] cells swapped to their twins of another threshold"
 read_constraints
 write_db $build/final.odb
 write_def $build/final.def

@@ -17,11 +17,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_stri
 
 # mesh over the whole die
 # M8 and M9 run from edge to edge, so that a bump at the end of a strap feeds it over the pad's width.
-# M8 straps lie at half the bump pitch, so that the M7 straps carry each rail's current over 12.5 um at
-# most. At the bump pitch the top missed its IR share by 0.04% on VSS over the partitions.
+# M8 straps lie at a quarter of the bump pitch, so that the M7 straps carry each rail's current over
+# 6.25 um at most. The sign-off command draws each partition's current at its centre, between the bump
+# rows, and at half the bump pitch the top missed its IR share there by 0.02% on VDD.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $pdn_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pdn_bump_pitch / 4 - 1.6}] \
-    -pitch [expr {$pdn_bump_pitch / 2}] -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pdn_bump_pitch / 8 - 1.6}] \
+    -pitch [expr {$pdn_bump_pitch / 4}] -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pdn_bump_pitch / 2 - 1.6}] -pitch $pdn_bump_pitch \
     -offset 5.0 -extend_to_boundary
 

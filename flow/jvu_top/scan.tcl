@@ -181,8 +181,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
             [$inst findITerm SI] connect $link
             set link [[$inst findITerm QN] getNet]
         }
+        # The ring lockup stands by the last ring flop, among the ring clock's sinks, since a lone sink
+        # among the core flops left the ring tree a long leaf wire over the clock slew limit.
         set ring_clock_net [[[lindex $ring_order 0] findITerm CLK] getNet]
-        set link [add_lockup scan_lockup_${chain}_ring $ring_clock_net $link [lindex $order 0]]
+        set link [add_lockup scan_lockup_${chain}_ring $ring_clock_net $link [lindex $ring_order end]]
         lappend lockups scan_lockup_${chain}_ring
     } else {
         set ring_order {}
