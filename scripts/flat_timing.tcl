@@ -98,6 +98,21 @@ proc slack_table {delay} {
     return $table
 }
 
+proc one_clock {first second} {
+    foreach {generated master} [list $first $second $second $first] {
+        if {![$generated is_generated] || [$master is_generated]} {
+            continue
+        }
+        set fanin [lmap pin [get_fanin -to [get_property $generated sources] -startpoints_only -flat] {get_full_name $pin}]
+        foreach source [get_property $master sources] {
+            if {[get_full_name $source] in $fanin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc path_group {path} {
     if {[$path is_path_delay]} {
         return max_delay
@@ -196,10 +211,12 @@ if {[catch {
     }
 
     # every path between two clocks is bounded by a crossing exception
+    # A generated clock and the clock at a port in its source's fan-in are one clock, such as scan_clk
+    # behind the ring node's clock mux in shift.
     set unbounded 0
     foreach from [all_clocks] {
         foreach to [all_clocks] {
-            if {$from eq $to} {
+            if {$from eq $to || [one_clock $from $to]} {
                 continue
             }
             foreach path [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 \
