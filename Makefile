@@ -19,10 +19,11 @@ common = flow/kit.tcl flow/open.tcl flow/$(1)/setup.tcl
 sdc = constraints/jvu_electrical.sdc constraints/$(1)_func.sdc
 channel_views = $(addprefix $(BUILD)/flow-jvu_channel/jvu_channel,.lef _slow.lib _fast.lib _typical.lib \
 	_shift_slow.lib _shift_fast.lib _shift_typical.lib _slow.latency _fast.latency _typical.latency)
+channel_hold_views = $(foreach mode,_ _shift_,$(foreach corner,slow fast,$(BUILD)/flow-jvu_channel/jvu_channel$(mode)min_$(corner).lib))
 corners = slow fast typical
 # files that a block's back-end stages read beyond the functional constraints
 backend_inputs_jvu_top = flow/jvu_top/balance.tcl flow/jvu_top/route_shift.tcl flow/jvu_top/route_detail.tcl \
-	constraints/jvu_top_shift.sdc $(channel_views)
+	constraints/jvu_top_shift.sdc $(channel_views) $(channel_hold_views)
 backend_inputs_jvu_channel = constraints/jvu_channel_shift.sdc flow/jvu_channel/shift_hold.tcl flow/jvu_channel/cts_balance.tcl \
 	flow/jvu_channel/route_shift.tcl flow/jvu_channel/route_detail.tcl
 
@@ -109,13 +110,15 @@ views-%: $(VIEWS_FROM)-%
 	@for corner in $(corners); do \
 		$(call stage,views-$$corner,$*) --inputs $(BUILD)/flow-$*/$(VIEWS_FROM).odb $(call views_spef,$*,$$corner) \
 			$(call common,$*) constraints/$*_views.sdc $(call sdc,$*) flow/views.tcl \
-			--outputs $(BUILD)/flow-$*/$*_$$corner.lib $(BUILD)/flow-$*/$*.lef $(BUILD)/flow-$*/$*_$$corner.latency -- \
+			flow/min_view.py flow/merge_views.py --outputs $(BUILD)/flow-$*/$*_$$corner.lib $(BUILD)/flow-$*/$*_min_$$corner.lib \
+			$(BUILD)/flow-$*/$*.lef $(BUILD)/flow-$*/$*_$$corner.latency -- \
 			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) VIEW_MODE=func \
 			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
 		$(call stage,views-shift-$$corner,$*) --inputs $(BUILD)/flow-$*/$(VIEWS_FROM).odb $(call views_spef,$*,$$corner) \
 			$(call common,$*) constraints/$*_shift_views.sdc constraints/$*_shift.sdc constraints/jvu_electrical.sdc \
-			flow/views.tcl $(if $(filter jvu_top,$*),$(BUILD)/flow-jvu_channel/jvu_channel_shift_$$corner.lib) \
-			--outputs $(BUILD)/flow-$*/$*_shift_$$corner.lib -- \
+			flow/views.tcl flow/min_view.py flow/merge_views.py \
+			$(if $(filter jvu_top,$*),$(BUILD)/flow-jvu_channel/jvu_channel_shift_$$corner.lib) \
+			--outputs $(BUILD)/flow-$*/$*_shift_$$corner.lib $(BUILD)/flow-$*/$*_shift_min_$$corner.lib -- \
 			env BLOCK=$* BUILD=$(BUILD)/flow-$* VIEW_CORNER=$$corner VIEW_STAGE=$(VIEWS_FROM) VIEW_MODE=shift \
 			openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
 		$(call stage,views-modes-$$corner,$*) --inputs $(BUILD)/flow-$*/$*_$$corner.lib \
@@ -142,7 +145,8 @@ handoff: views-jvu_channel views-jvu_top
 		for corner in $(corners); do \
 			cp $(BUILD)/flow-$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 			cp $(BUILD)/flow-$$level/$${level}_$$corner.lib $(BUILD)/flow-$$level/$${level}_shift_$$corner.lib \
-				$(BUILD)/flow-$$level/$${level}_modes_$$corner.lib $(HANDOFF)/$$level/; \
+				$(BUILD)/flow-$$level/$${level}_modes_$$corner.lib $(BUILD)/flow-$$level/$${level}_min_$$corner.lib \
+				$(BUILD)/flow-$$level/$${level}_shift_min_$$corner.lib $(HANDOFF)/$$level/; \
 		done; \
 	done
 	@ls $(HANDOFF)/*

@@ -182,6 +182,13 @@ review of the top. No view is kept in the repository.
      - ``shift``
      - slow, fast, typical
      - the same in scan shift, every pin timed against ``scan_clk``; the top's reads the partitions' shift views
+   * - ``LEVEL_min_CORNER.lib``, ``LEVEL_shift_min_CORNER.lib``
+     - both
+     - each
+     - slow, fast, typical
+     - hold views: the same arcs, with each clock-to-output table moved down to that output's earliest arrival, since
+       the timing model writes one table per arc, which follows a long path; read with ``read_liberty -min`` beside the
+       view of the same mode
    * - ``LEVEL_modes_CORNER.lib``
      - both
      - both

@@ -24,6 +24,20 @@ if {$stage eq "final"} {
 }
 
 write_timing_model -library_name ${block}${suffix}_$corner -cell_name $block $build/${block}${suffix}_$corner.lib
+
+# hold view
+# Each arc of the view has one delay table, which follows a long path, so a second view moves every
+# clock-to-output table down to the output's earliest arrival. The top's hold repair reads it.
+set channel [open $build/${block}${suffix}_$corner.earliest w]
+foreach port [all_outputs] {
+    set path [find_timing_paths -to $port -path_delay min -group_path_count 1]
+    if {[llength $path]} {
+        puts $channel "[get_full_name $port] [get_property [lindex [get_property $path points] end] arrival]"
+    }
+}
+close $channel
+exec python3 flow/min_view.py --lib $build/${block}${suffix}_$corner.lib --earliest $build/${block}${suffix}_$corner.earliest \
+    --load 5 --library ${block}${suffix}_min_$corner --out $build/${block}${suffix}_min_$corner.lib >@stdout 2>@1
 if {$mode ne "func"} {
     exit
 }

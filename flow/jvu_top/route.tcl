@@ -2,6 +2,13 @@ source flow/open.tcl
 source flow/jvu_top/setup.tcl
 set ::clock_tree_built 1
 open_stage cts
+
+# partitions' hold views
+# Each arc of a partition's view has one delay table, which follows a long path, so hold is timed with a
+# second view whose clock-to-output arcs follow each output's earliest path.
+foreach corner $::flow_corners {
+    read_liberty -corner $corner -min $channel_build/jvu_channel_min_$corner.lib
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers

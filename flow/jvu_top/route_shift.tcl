@@ -8,6 +8,13 @@ set flow_sdc {constraints/jvu_top_shift.sdc}
 # in shift.
 set block_libs [dict create slow $channel_build/jvu_channel_shift_slow.lib fast $channel_build/jvu_channel_shift_fast.lib]
 open_stage route_global
+
+# partitions' hold views
+# Each arc of a partition's view has one delay table, which follows a long path, so hold is timed with a
+# second view whose clock-to-output arcs follow each output's earliest path.
+foreach corner $::flow_corners {
+    read_liberty -corner $corner -min $channel_build/jvu_channel_shift_min_$corner.lib
+}
 # The clock gates' SE pins are held high in shift, and OpenSTA passes no clock edge through an ICG whose
 # SE is held at 1, so every gated register would go untimed. The sign-off command times them, so
 # scan_en is left free here, which times both the scan and the data inputs of every flop.
