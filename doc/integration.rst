@@ -49,19 +49,23 @@ arrival midway between early and late, from the final layouts of the run named i
      - FF
      - layout
    * - ``core_clk`` port to the last register, both levels
-     - 559.6 ps
-     - 347.0 ps
-     - earlier top layout (signoff-top-a)
+     - 565.0 ps
+     - 359.1 ps
+     - signoff-top-d
+   * - ``core_clk`` skew over the registers of both levels
+     - 86.9 ps
+     - 72.7 ps
+     - signoff-top-d
    * - ``core_clk`` pin of a partition to its registers, median
      - 256.1 ps
      - 153.2 ps
-     - signoff-channel-i
+     - signoff-channel-l
    * - ``ch_clk`` pin of a partition to its last register
      - 217.3 ps
      - 127.7 ps
-     - signoff-channel-i
+     - signoff-channel-l
 
-The top's figure will change with the level balance of the current flow, whose top run had not ended.
+The partitions' layout is that of signoff-channel-i, so their figures are the same in every later run.
 
 Pin map
 -------
@@ -85,8 +89,8 @@ Scan
 In shift ``test_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 100 MHz. The block has eight
 chains, ``scan_in[N]`` to ``scan_out[N]``. Chains 2p and 2p+1 enter partition p in its channel domain, pass through
 one of its two chains each, and end in a share of the top's own registers in the core domain. A DLLx1 lockup latch
-sits where a chain passes from one clock domain to the next, including the entry into and exit from a partition. In the partition of signoff-channel-i its two chains hold 2,500 and
-2,502 flops with one lockup latch each, and on the earlier top layout the eight chains held 2,836 or 2,837 flops. The
+sits where a chain passes from one clock domain to the next, including the entry into and exit from a partition. In the partition of signoff-channel-l its two chains hold 2,500 and
+2,502 flops with one lockup latch each, and in the top of signoff-top-d the eight chains hold 2,836 or 2,837 flops. The
 scan flops' outputs are inverted, so a pattern shifts through inverted at every flop, as ``make check-scan-shift``
 expects.
 

@@ -25,3 +25,11 @@ signoff-ch-h,jvu_channel,signoff,32.1,0,0.2,0,0,5220,caca629,whole run outside m
 signoff-channel-i,jvu_channel,signoff,32.1,0,0.2,0,0,5220,34fc92e,whole run inside make signoff from a clean checkout of main at 34fc92e: SIGNOFF PASS; hold +0.17 ps shift FF; mutants 96.7% and 100% (control); IR 0.18% VDD
 skew-bench-c,jvu_top,bench,,,,,,,fa37136,skewed-clock case on the RTL and on the routed netlists (earlier top layout of signoff-top-a with the partition of signoff-channel-i): 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_c.txt
 signoff-channel-j,jvu_channel,signoff,32.1,0,0.2,0,0,5220,e1ea02c,whole run inside a second make signoff from a clean checkout at e1ea02c (same partition layout): SIGNOFF PASS with the same figures; that make signoff's top run was stopped in its routing stage
+signoff-top-t1,jvu_top,signoff,31.3,0,-3.2,,,,ab8e2ab,timing alone on the signoff-top-a layout with the joined partition views: shift hold -3.2 ps on 8 core-side endpoints (was -290 ps on 712 PHY outputs); constrained fails on register clock pins without a clock
+signoff-top-t2,jvu_top,signoff,31.3,0,-3.2,,,,8c5e5a6,as signoff-top-t1 with constraints/jvu_top_joined_views.sdc: constrained passes
+signoff-top-b,jvu_top,signoff,43.5,0,4.7,0,0,3232,852861a+ab8e2ab,first whole run on the current layouts (flow at d6f85dd with the joined views): SIGNOFF FAIL on electrical (two slews 350 and 329 ps), ir (VDD 2.019%), clocks (ring lockup clock slew 64.7 ps at TT) and record; flat hold -29.2 ps func and -62.4 ps shift at FF (runs/jvu_top_06)
+signoff-channel-k,jvu_channel,signoff,32.1,0,0.2,0,0,5182,cc53a43,whole run inside make signoff from a clean checkout at cc53a43 (same partition layout; bench with the C2 C4 C5 cases in the resets run): SIGNOFF PASS
+signoff-top-c,jvu_top,signoff,34.8,0,-1.5,0,0,3231,cc53a43,whole run inside make signoff at cc53a43 (eco_slew; M8 at a quarter of the bump pitch; ring lockup by the ring flops): SIGNOFF FAIL on slack alone (shift hold -1.5 ps u_channel2/scan_out[0] to scan_lockup_4_partition); IR 1.110%; flat hold -32.7 ps func and -64.3 ps shift at FF
+signoff-channel-l,jvu_channel,signoff,32.1,0,0.2,0,0,5182,02711f6,whole run inside make signoff from a clean checkout at 02711f6 (same partition layout): SIGNOFF PASS; coverage 99.1/99.0; mutants 96.7% and 100% (control); IR 0.18%
+signoff-top-d,jvu_top,signoff,30.2,0,6.5,0,0,3441,02711f6,whole run inside make signoff at 02711f6 (hold views in the top's hold repair): SIGNOFF FAIL on electrical alone (hold6799/Y 325.9 ps against 320 at SS); hold +9.1 func +6.5 shift at FF; IR 1.111%; flat func met; flat shift hold +4.1 SS and -7.0 FF (instruction input ports); runs/jvu_top_06
+skew-bench-d,jvu_top,bench,,,,,,,02711f6,skewed-clock case on the RTL and on the routed netlists of signoff-top-d and signoff-channel-l: 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_d.txt

@@ -20,16 +20,16 @@ jvu_top,bench_cycles,9799
 jvu_top,bench_fill_gbps,51.2
 jvu_top,bench_fred_cycles,286
 jvu_top,bench_pin_to_bank_cycles,8.19
-jvu_top,cell_area_um2,3370.72
+jvu_top,cell_area_um2,3440.95
 jvu_top,core_area_um2,82845.7
 jvu_top,die_area_um2,84271.9
-jvu_top,excepted_endpoints,1528
+jvu_top,excepted_endpoints,1456
 jvu_top,exceptions,36
-jvu_top,hold_slack_ns,0.003944
+jvu_top,hold_slack_ns,0.006534
 jvu_top,max_delays_ns,1
 jvu_top,period_ns,1.176
-jvu_top,power_mw,94.1288
-jvu_top,setup_slack_ns,0.031258
+jvu_top,power_mw,74.9929
+jvu_top,setup_slack_ns,0.030171
 jvu_top,synth_cells,19795
 jvu_top,timed_endpoints,18755
-jvu_top,wire_length_um,290291
+jvu_top,wire_length_um,305811

@@ -8,63 +8,72 @@ partitions under `jvu_top`, which holds the sequencer, the reduction tree, the r
 
 ![jvu_top layout](doc/jvu_top.png)
 
-The routed `jvu_top` of signoff-top-a (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions (light blue)
-along the south edge, the 16 macros (orange) above them, the top's standard cells (green) in the band under the north
-ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal routing
-(grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
+The routed `jvu_top` of signoff-top-d (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions
+(light blue) along the south edge, the 16 macros (orange) above them, the top's standard cells (green) in the band under
+the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
+routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: `jvu_channel` signed off; `jvu_top` not signed off.** The partition gave SIGNOFF PASS in `make signoff` from
-a clean checkout of main (run signoff-channel-i). The top was rebuilt on that partition, and its `make signoff` run was
-still in its routing stage when this revision was committed, so the top's last verdict is that of signoff-top-a on the
-earlier layout (SIGNOFF FAIL on IR drop alone). Open items are below and in `signoff/pending`.
+**Status: `jvu_channel` signed off; `jvu_top` not signed off, on one slew of 325.9 ps against 320 ps.** In `make
+signoff` from a clean checkout at 02711f6 the partition gave SIGNOFF PASS (signoff-channel-l) and the top SIGNOFF FAIL
+on the electrical check alone (signoff-top-d). Flat timing of both levels misses hold by 7.0 ps in shift at FF on the
+top's instruction inputs, and the partition's utilization is 54.3% against 54%. Release 1.0 has not been made. Open
+items are below and in `signoff/pending`.
 
 ## Targets and results
 
-`signoff-channel-i` is the sign-off command's whole run of the partition inside `make signoff` from a clean checkout of
-main at 34fc92e (layout from the flow at caca629, RTL from 4f07ab5). `signoff-top-a` and `signoff-top-ir2` are runs on
-the earlier top layout (flow at 6b841ff), the second of the IR check alone under the current limits. The project's
-checks name their make target, and the run records in `runs/` give their figures.
+signoff-channel-l and signoff-top-d are the sign-off command's runs inside `make signoff` from a clean checkout of
+02711f6; the project's checks in the same run name their make target. The partition's layout is that of
+signoff-channel-i (flow at caca629, RTL from 4f07ab5). Run records are in `runs/`: the top's last runs in
+jvu_top_06_joined_views.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +32.1 ps | signoff-channel-i | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +0.2 ps shift (FF) | signoff-channel-i | met |
-| `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets on the signoff-channel-i layout | met |
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +32.1 ps | signoff-channel-l | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +0.2 ps shift (FF) | signoff-channel-l | met |
+| setup at SS, top | as above | +30.2 ps | signoff-top-d | met |
+| hold, top, func and shift | as above | +9.1 ps func (FF), +6.5 ps shift (FF) | signoff-top-d | met |
+| flat timing of both levels, func | setup and hold met | setup +30.2 ps (SS), hold +9.3 ps (FF) | make check-flat-timing | met |
+| flat timing of both levels, shift | setup and hold met | hold +4.1 ps (SS), -7.0 ps (FF) | make check-flat-timing | open |
+| slew, capacitance, fanout | kit limits | one pin at 325.9 ps against 320 ps (SS), top | signoff-top-d | open |
+| `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets | met |
+| `core_clk` skew across both levels | 100 ps | 86.9 ps SS, 72.7 ps FF | make check-clock-targets | met |
+| `core_clk` insertion | 600 ps | 565.0 ps SS, 359.1 ps FF | make check-clock-targets | met |
 | `ch_clk` skew in the partition | 80 ps | 15.0 ps SS, 10.8 ps FF | make check-clock-targets | met |
 | `ch_clk` insertion from the partition pin | 350 ps | 217.3 ps SS, 127.7 ps FF | make check-clock-targets | met |
+| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.7 ps and 21.2 ps at SS, 97.2 ps and 5.6 ps at FF | make check-gray (runs/gray_report_top_d.txt) | met |
 | partition utilization | 54% | 54.3% | make check-floorplan-jvu_channel | open |
-| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-i (goals) | met |
-| static IR drop, partition | 1% | 0.18% VDD, 0.17% VSS | signoff-channel-i | met |
-| DRC, LVS, routing, partition | clean | clean, 0 router violations | signoff-channel-i | met |
-| partition power on the workload | | 7.34 mW at TT | signoff-channel-i | |
-| reserved M6 tracks in the partition's abstract | every third open | 470 of 470 open, no other | make check-floorplan-jvu_channel | met |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition | signoff-channel-i | met |
-| mutants | 26 of 30, 14 of 20 | partition 96.7% and 100% | signoff-channel-i | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-channel-i, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-channel-i, skew-bench-c | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-channel-i, bench | met |
-| partition cells | about 27,000 | 34,142 synthesized (FP_LANES = 2) | signoff-channel-i | |
-| top | SIGNOFF PASS | not yet judged on the current layout | | open |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-l (goals) | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-l, signoff-top-d | met |
+| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-l, signoff-top-d | met |
+| power on the workload | | 7.34 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-l, signoff-top-d | |
+| reserved M6 tracks in the abstracts | every third open | 470 of 470 open in the partition, 1,880 of 1,880 over the partitions at the top | make check-floorplan | met |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-l, signoff-top-d | met |
+| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-l, signoff-top-d | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-d, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-d, make check-netlist-bench (runs/skew_bench_d.txt) | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-d, bench | met |
+| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-l, signoff-top-d | |
 
 ## Open items
 
-- The top's run of record on the current layouts. The top was rebuilt on the partition of signoff-channel-i with the
-  level balance at both corners, the PHY ports timed at the pin, shift ports timed against `scan_clk`, the partitions'
-  shift views in the flow and M8 straps at half the bump pitch (run record jvu_top_05). Its figures are in that record
-  as far as the runs had come. The top has not been run with the flow of the last commit.
-- Partition utilization, 54.3% against 54%. The PHY inputs, now timed from the `ch_clk` pin, need about 160 ps of hold
+- The top's slew: the hold cell `u_regfile/u_sram_c1_b0_h1/hold6799` drives 35 um of wire to its macro pin, 325.9 ps
+  against 320 ps at SS, after the final stage had already swapped it to its fastest twin. The top's hold repair on the
+  partitions' hold views placed it after the last slew repair. A slew repair after the shift hold repair, or a buffer
+  added by ECO on the routed database, is the next step.
+- Flat timing in shift at FF: hold -7.0 ps on the top's instruction inputs (`ins_data[3]` into `u_sequencer/entry`).
+  Flat timing counts their port delay from the mean `scan_clk` arrival over the registers of both levels (264.7 ps),
+  the top alone from its own registers, where the sign-off command passes these ports. The flat session needs the top's
+  own reference for the top's ports.
+- The sign-off command's hold at the partitions' pins rests on the partitions' Liberty views, whose arcs have one
+  delay table each, which does not follow the shortest path. The flow now writes hold views (each clock-to-output table moved to the
+  output's earliest arrival) and the top's hold repair reads them, which took flat hold at the macros' write data from
+  -32.7 / -64.3 ps (func / shift, FF) to met. The sign-off command still reads the one-table views, so flat timing
+  stands in for hold across the partition pins.
+- Partition utilization, 54.3% against 54%. The PHY inputs, timed from the `ch_clk` pin, need about 160 ps of hold
   delay each inside the partition (about 90 um2). An earlier capture clock for the PHY registers and fixed delay-cell
   chains were tried and saved under 6 um2 (run record jvu_channel_10).
-- Flat timing and clock targets across both levels were last measured on the earlier layouts (func setup -22.5 ps at
-  SS, hold -6.3 ps at FF; shift hold -278.9 ps at the PHY inputs; `core_clk` skew 180.9 ps SS and 119.7 ps FF, or
-  116.8 and 82.6 ps by the midpoint measure). The level balance and the shift constraints that address them are in the
-  current flow.
-- In shift the sign-off command reads the partitions' functional views, which launch the PHY outputs from the `ch_clk`
-  pin, while the partitions' registers take `scan_clk` behind their clock muxes. Against the top's mean `scan_clk`
-  arrival those views miss hold on the 712 PHY outputs by up to about 290 ps at SS. Delay cells and hold repair on
-  those outputs broke their functional budget by up to 200 ps, so the flow now repairs shift hold on the partitions'
-  shift views only, and the sign-off command's shift hold on the PHY outputs is expected to fail until it can read a
-  hardened block's view per mode. Flat timing of both netlists in shift judges the real paths.
+- The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
+  registers run up to 95 ps ahead of the top's macros; the top's shift hold repair pays for it with 1,524 buffers.
 - Mutant survivor 15 of the partition (SE inverted at the ALU clock gate): it only clocks the ALU result registers in
   every cycle, and each IOP write still takes the result loaded in the cycle after its operand, so no port of the RTL
   shows it in either mode; only the netlist's chains would. Survivor 107 of the top (the fold order at two lanes): at two
@@ -105,8 +114,8 @@ repeats only the stages whose inputs changed.
 |---|---|
 | `make ci` | the test command that CI runs: the flow through global placement of `jvu_channel`, the partition's views from its placed database, `signoff run --early` on the placed partition and on the top's synthesized netlist, the Python model's self-tests, the receive-buffer overrun bench, the floorplan check of the placed partition, the four-state reset simulation, and `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make place-jvu_channel`, `make place-jvu_top` | synthesis, floorplan, power grid, placement |
-| `make final-jvu_channel`, `make final-jvu_top` | scan, clock trees, routing, the hold swaps after extraction, GDS, parasitics and the layout picture |
-| `make views-jvu_channel`, `make views-jvu_top` | each level's LEF, and its Liberty at SS, TT and FF in `func` and in `shift`, one corner a session |
+| `make final-jvu_channel`, `make final-jvu_top` | scan, clock trees, routing, the slew (top) and hold swaps after extraction, GDS, parasitics and the layout picture |
+| `make views-jvu_channel`, `make views-jvu_top` | each level's LEF, and its Liberty at SS, TT and FF in `func` and in `shift`, one corner a session, and both modes joined in one view for each corner, which the top's sign-off reads for the partitions |
 | `make handoff` | both levels' hand-off views collected in `build/handoff/`, with the SDC of each mode as the final layout is timed (integration notes, Hand-off views) |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on each level with its record, the project's checks and the hand-off views; it fails unless both verdicts are PASS or OPEN and every project check passes |
 | `make checks` | the project's own checks: floorplan and scan settings, design targets, four-state reset simulation, Gray-bus report, flat timing of both levels in both modes, clock targets, scan shift through every chain, the two-lane fold assertion and the skewed-clock bench on the routed netlists |
