@@ -211,4 +211,6 @@ review of the top. No view is kept in the repository.
 The run that made the views is named in the README. The macros have only a typical timing view, which is derated by
 10% at the other corners, so the Liberty arcs through the register file are estimates, and so is the macros' share of
 the power and the IR drop. For flat timing, read both levels' netlists, link ``jvu_top``, and read each partition
-copy's SPEF with its instance path.
+copy's SPEF with its instance path. The top's port delays then count from the flop of ``jvu_top`` nearest the mean
+clock arrival of the top's own flops, as in the top's sign-off and its views, and not from the mean over the
+partitions' registers too.

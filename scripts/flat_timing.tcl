@@ -79,6 +79,51 @@ namespace eval partition {
     }
 }
 
+# The top's port budgets count from its own flops, as in the top's sign-off and hand-off views, where
+# the partitions are blocks. The flat netlist holds the partitions' registers too, so the reference is
+# the top's flop nearest the mean of the top's flops alone. A clock without such flops is taken at its port.
+namespace eval top {
+    proc source {file} {
+        if {$file eq "/opt/signoff/sdc.tcl"} {
+            uplevel #0 [list ::source $file]
+        } else {
+            uplevel 1 [list ::source $file]
+        }
+    }
+
+    proc at_mean_arrival {clock} {
+        set name [get_name [::get_clocks $clock]]
+        set latencies {}
+        foreach pin [::all_registers -edge_triggered -clock_pins -clock $name] {
+            set full_name [get_full_name $pin]
+            if {[string match u_channel* $full_name]} {
+                continue
+            }
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]} {
+                error "no clock arrival at $full_name"
+            }
+            dict set latencies $full_name [expr {($early + $late) / 2.0}]
+        }
+        if {![dict size $latencies]} {
+            puts "top reference of $name: the clock at its port"
+            return [list -clock $name]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+        set chosen ""
+        dict for {full_name latency} $latencies {
+            if {$chosen eq "" || abs($latency - $mean) < $off} {
+                set chosen $full_name
+                set off [expr {abs($latency - $mean)}]
+            }
+        }
+        puts [format "top reference of %s: %s, %.1f ps, mean of %d flops %.1f ps" $name $chosen \
+            [dict get $latencies $chosen] [dict size $latencies] $mean]
+        return [list -clock $name -reference_pin [::get_pins $chosen]]
+    }
+}
+
 # worst and total negative slack by capturing clock, or max_delay for a bounded crossing
 proc slack_table {delay} {
     set table {}
@@ -165,7 +210,7 @@ if {[catch {
     puts "$name: $top_netlist with $partition_netlist, $parasitics"
 
     # constraints
-    read_sdc $constraints/jvu_top_$mode.sdc
+    namespace eval top [list source $constraints/jvu_top_$mode.sdc]
     foreach instance $partitions {
         set partition::instance $instance
         set partition::channel [string index $instance end]
