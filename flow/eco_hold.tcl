@@ -1,15 +1,18 @@
 # hold after routing, by threshold flavour
 # A hold miss that only the extracted wires show is mended by swapping the hold buffers of its path to
 # their regular-threshold twins, which have the same layout and are slower, so nothing is placed or
-# routed again. A swap that leaves its endpoint less than 20 ps of setup in this session's mode is
-# undone. The swaps are kept in a list that the final database applies, and the functional session,
-# which runs last, times every swap.
+# routed again. A path without hold buffers has its logic cells swapped instead. A swap that leaves its
+# endpoint less than 20 ps of setup in this session's mode is undone. The swaps are kept in a list that
+# the final database applies. The functional session runs last: it undoes a logic cell swap of the
+# shift session that leaves less than 20 ps of functional setup through the cell, and times every swap.
 source flow/open.tcl
 source flow/$block/setup.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 set swaps_file $build/final_swaps.txt
-set eco_margin 2.0
+# Hold inside a partition reads a few picoseconds worse in flat timing than in the partition alone, where
+# its clock pins are driven ideally, so the partition keeps a larger margin.
+set eco_margin [dict get {jvu_channel 6.0 jvu_top 2.0} $block]
 set eco_setup_floor 20.0
 set eco_rounds 4
 
@@ -31,11 +34,69 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/final_$corner.spef
 }
 
+# the slowest twin of the same layout whose timing is loaded: regular threshold, else low
 proc regular_twin {master_name} {
-    if {![regexp {^((BUF|INV|HB)\S*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
+    if {![regexp {^(\S+_ASAP7_75t_)(L|SL)$} $master_name -> stem vt]} {
         return ""
     }
-    return ${stem}R
+    foreach twin [expr {$vt eq "SL" ? [list ${stem}R ${stem}L] : [list ${stem}R]}] {
+        if {[llength [get_lib_cells -quiet */$twin]]} {
+            return $twin
+        }
+    }
+    return ""
+}
+
+proc is_hold_cell {inst} {
+    return [expr {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]}]
+}
+
+# the worst setup slack through a cell's outputs
+proc setup_through {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [string map {\[ \\[ \] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# A shift session's logic cell swap that leaves less than the floor of functional setup is undone.
+if {$mode eq "func" && [file exists $swaps_file]} {
+    set channel [open $swaps_file]
+    set kept {}
+    set undone 0
+    # latest swap first, so that a cell swapped twice returns step by step
+    foreach line [lreverse [split [string trim [read $channel]] "\n"]] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name master_name before_name
+        set inst [[ord::get_db_block] findInst $name]
+        if {$before_name ne "" && ![is_hold_cell $inst]} {
+            set setup [setup_through $inst]
+            if {$setup ne "" && $setup < $eco_setup_floor} {
+                $inst swapMaster [[ord::get_db] findMaster $before_name]
+                puts [format "  %s: shift swap undone, functional setup through it %.1f ps" $name $setup]
+                incr undone
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    close $channel
+    set channel [open $swaps_file w]
+    foreach line [lreverse $kept] {
+        puts $channel $line
+    }
+    close $channel
+    puts "$undone shift swaps undone for functional setup"
 }
 
 set swaps {}
@@ -45,15 +106,21 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     foreach path [find_timing_paths -path_delay min -slack_max $eco_margin -group_path_count 10000 \
             -endpoint_path_count 1] {
         set cells {}
-        foreach point [get_property $path points] {
+        set logic {}
+        foreach point [lrange [get_property $path points] 1 end] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} {
                 continue
             }
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]} {
+            if {[is_hold_cell $inst]} {
                 lappend cells $inst
+            } elseif {![[$inst getMaster] isSequential]} {
+                lappend logic $inst
             }
+        }
+        if {![llength $cells]} {
+            set cells $logic
         }
         lappend work [list [get_property $path endpoint] $cells]
     }
@@ -81,7 +148,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             continue
         }
         dict for {inst name} $before {
-            lappend swaps "[$inst getName] [[$inst getMaster] getName]"
+            lappend swaps "[$inst getName] [[$inst getMaster] getName] $name"
         }
         incr changed
     }
