@@ -20,6 +20,7 @@ proc faster_twin {master_name} {
 }
 
 set swaps {}
+set outputs {}
 report_check_types -max_slew -violators -digits 2 -no_line_splits > $build/final_slew.rpt
 set channel [open $build/final_slew.rpt]
 set report [read $channel]
@@ -37,6 +38,7 @@ foreach line [split $report "\n"] {
     if {[get_property $pin direction] ne "output"} {
         continue
     }
+    lappend outputs $pin
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set twin [faster_twin [[$inst getMaster] getName]]
     if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
@@ -53,3 +55,19 @@ foreach line $swaps {
     puts $channel $line
 }
 close $channel
+
+# drivers that are still within 5% of the limit, for a buffer by ECO routing
+set left {}
+foreach pin $outputs {
+    set slew [get_property $pin slew_max]
+    if {$slew >= 304} {
+        lappend left [get_full_name $pin]
+        puts [format "  %s: slew %.1f ps left" [get_full_name $pin] $slew]
+    }
+}
+set channel [open $build/final_slew_left.txt w]
+foreach name $left {
+    puts $channel $name
+}
+close $channel
+puts "[llength $left] drivers left for a buffer"

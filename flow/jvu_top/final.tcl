@@ -6,16 +6,38 @@ set ::clock_tree_built 1
 # The kit has one set of extraction rules, so the three corners share one extraction.
 exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@1
 
-# slew and hold misses of the extracted layout, shift mode first
+# slew, setup and hold misses of the extracted layout, shift mode first for hold
 file delete -force $build/final_swaps.txt
 exec openroad -exit -no_init -threads $::env(THREADS) flow/eco_slew.tcl >@stdout 2>@1
+
+# slow wires that no twin mends
+# Their drivers get a buffer by ECO routing, and the layout, with the swaps built in, is extracted and
+# mended again in a folder of its own. Its sessions find the partition's views beside that folder.
+set eco_build $build
+if {[file size $build/final_slew_left.txt]} {
+    set eco_build $build/eco
+    file delete -force $eco_build
+    file mkdir $eco_build
+    exec ln -sfn ../flow-jvu_channel $build/flow-jvu_channel
+    exec env ECO_BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/eco_buffer.tcl >@stdout 2>@1
+    exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@1
+    exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/eco_slew.tcl >@stdout 2>@1
+}
+exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/eco_setup.tcl >@stdout 2>@1
 foreach mode {shift func} {
-    exec env ECO_MODE=$mode openroad -exit -no_init -threads $::env(THREADS) flow/eco_hold.tcl >@stdout 2>@1
+    exec env BUILD=$eco_build ECO_MODE=$mode openroad -exit -no_init -threads $::env(THREADS) flow/eco_hold.tcl \
+        >@stdout 2>@1
+}
+if {$eco_build ne $build} {
+    foreach corner {slow fast typical} {
+        file copy -force $eco_build/final_$corner.spef $build/final_$corner.spef
+    }
+    file copy -force $eco_build/final_swaps.txt $build/final_swaps.txt
 }
 
 # database, DEF and netlist, with the swaps
 read_views {slow fast typical}
-read_db $build/route.odb
+read_db $eco_build/route.odb
 source flow/swaps.tcl
 puts "[apply_swaps $build/final_swaps.txt] cells swapped to their twins of another threshold"
 read_constraints

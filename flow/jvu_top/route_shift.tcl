@@ -38,6 +38,15 @@ estimate_parasitics -global_routing
 report_stage route_shift_before
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+
+# slew after the last hold repair
+# Hold buffers that the repair places far from a register file macro's pins drive long wires, and one
+# read 306 ps at SS on this estimate and 378 ps extracted (run signoff-top-d). The hold buffers keep
+# their cells, so that a slow net gets a buffer on its wire and its delay stays.
+set hold_cells [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {(^|/)hold[0-9]+$}]
+set_dont_touch [get_cells [lmap name $hold_cells {string map {[ \\[ ] \\]} $name}]]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+unset_dont_touch [get_cells [lmap name $hold_cells {string map {[ \\[ ] \\]} $name}]]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

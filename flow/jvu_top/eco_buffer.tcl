@@ -1,0 +1,79 @@
+# slew by ECO routing
+# A driver that its fastest twin leaves within 5% of the slew limit gets a buffer beside it, which then drives
+# the long wire. Only the new buffers move, and only the nets whose pins changed are routed again.
+source flow/open.tcl
+source flow/jvu_top/setup.tcl
+set ::clock_tree_built 1
+set eco_build $::env(ECO_BUILD)
+set buffer_cell BUFx4_ASAP7_75t_L
+
+read_views
+read_db $build/route.odb
+source flow/swaps.tcl
+puts "[apply_swaps $build/final_swaps.txt] earlier swaps applied"
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+
+set channel [open $build/final_slew_left.txt]
+set drivers [split [string trim [read $channel]] "\n"]
+close $channel
+
+remove_fillers
+global_route -start_incremental
+
+# buffers
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+set touched {}
+set count 0
+foreach name $drivers {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    incr count
+    # insert_buffer puts the names in the driver's module
+    set buffer_name [lindex [split [$inst getName] /] end]_slew_$count
+    insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_out
+    lappend touched [get_full_name $net]
+    foreach load $loads {
+        lappend touched [get_full_name [get_nets -of_objects $load]]
+    }
+    puts "  $name: $buffer_cell $buffer_name drives [llength $loads] loads"
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the touched nets' wires go, and the router takes them again
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name after the buffers"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $eco_build/route.drc.rpt -or_seed 1 -verbose 1
+
+filler_placement $route_fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+write_db $eco_build/route.odb
