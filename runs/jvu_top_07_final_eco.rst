@@ -1,0 +1,82 @@
+Both levels again: partition hold margin, top slew and setup by ECO
+=====================================================================
+
+The partition's final stage and the whole top were built again after signoff-top-d, which failed on one slew
+(``hold6799``, 325.9 ps against 320 ps at SS), and whose flat timing missed hold in ``shift`` at FF by 7.0 ps.
+
+Flat reference of the top's ports
+---------------------------------
+
+Flat timing took the top's port delays from the flop nearest the mean ``scan_clk`` arrival over both levels' registers
+(264.7 ps), where the top's sign-off and its views count from the top's own flops (310.3 ps at the capturing flops of
+``ins_data``). ``scripts/flat_timing.tcl`` now reads the top's constraints with its own choice of reference pin: the
+top's flop nearest the mean of the top's flops alone, each taken midway between early and late. On the signoff-top-d
+layout this took the worst shift hold at FF from -7.0 ps to -0.06 ps, and the worst endpoint moved into the partitions::
+
+    u_channel1/u_rx_buffer/read_lap_error$_SDFFE_PP0P_/D   required 289.74   actual 289.68   -0.06 (VIOLATED)
+    u_channel3/u_rx_buffer/read_lap_error$_SDFFE_PP0P_/D   required 333.65   actual 333.66    0.01 (MET)
+
+The partition alone passed this path by +0.17 ps (signoff-channel-l). Flat timing reads it a little worse, since the
+partition's ``scan_clk`` pin is driven by the top's buffers instead of an ideal source.
+
+Partition hold margin
+---------------------
+
+``flow/eco_hold.tcl`` keeps 6 ps of hold at the partition (2 ps at the top), and on a path without hold buffers it
+swaps the logic cells to their slowest loaded twin of the same layout. The flow loads the regular-threshold libraries
+only for the sequential and buffer cells, so a low-threshold logic cell has no slower twin there, and only SLVT cells
+move, to LVT. The first attempt swapped logic cells to regular-threshold masters whose timing was not loaded and
+crashed OpenSTA (``sta::equivCellsArcs``). The functional session undoes a shift swap of a logic cell that leaves less
+than 20 ps of functional setup through it (none on this layout).
+
+The partition's final stage then swapped 766 cells in ``shift``. Its sign-off timing, with the rest of the layout
+unchanged (run so-ch-full, later signoff-channel-m in ``make signoff``)::
+
+    pass setup/func/SS:  0.030146 ns, core_reset to u_core_reset_sync/stage1$_SDFF_PP0_/D
+    pass hold/func/FF:   0.00928 ns
+    pass hold/shift/FF:  0.000969 ns, u_rx_buffer/entry[131]$_DFF_P_/QN to u_rx_buffer/read_lap_error$_SDFFE_PP0P_/D
+
+The read_lap_error path gained 0.8 ps only, from its one SLVT cell. The flow's own two-corner session read -2.5 ps
+after the swaps, where the sign-off command, one corner at a time, reads +0.97 ps.
+
+Top
+---
+
+The new partition views made the top run again from its floorplan. ``flow/jvu_top/route_shift.tcl`` now repairs slew
+after the shift hold repair, with the hold buffers held as they are so that a slow net gets a buffer. On the
+signoff-top-d database this took ``hold6799`` from 306.0 to 218.5 ps on the routed estimate, and six slew misses were
+found. In the new run the shift hold repair placed 2,258 buffers (1,524 before) from -43.9 ps, and functional setup on
+the routed estimate fell from +0.2 ps to -197.5 ps, which the setup repair brought back to -55.8 ps only. The worst
+paths run from ``u_reduce/acc`` into ``u_reduce/u_pair_low/u_add/stage1_aligned``, launched 94 ps after their capture
+clock. Extracted, the top read -30.9 ps (TNS -41.8 ps) at SS.
+
+Two ECO steps were added to the top's final stage, both scripted:
+
+- ``flow/eco_setup.tcl`` swaps the logic cells of each path under 10 ps of setup at SS to their faster twins of the
+  same layout. It swapped 42 cells and took setup to +10.8 ps.
+- ``flow/jvu_top/eco_buffer.tcl`` puts a BUFx4 beside each driver that its fastest twin leaves within 5% of the slew
+  limit, and routes the touched nets again. A quick sign-off check of that layout (slack, electrical and clocks only)
+  had failed on three hold cells by the same macro, ``u_regfile/u_sram_c1_b0_h1``::
+
+      fail slew/func/SS: 3 pins over; worst u_regfile/u_sram_c1_b0_h1/hold6937/Y 0.3451 ns (at most 0.32),
+           u_regfile/u_sram_c1_b0_h1/hold7001/Y 0.3306 ns (at most 0.32)
+
+  The buffers went in beside ``hold6937``, ``hold7001`` and ``hold6953``. ``detailed_route`` rerouted the whole top in
+  its first pass (11.6 minutes, 56 violations) and ended with none after three more. The first attempt stopped because
+  ``insert_buffer`` appends a number to the net name that it is given. The touched nets are now found from the loads.
+
+After the ECO routing the layout was extracted again. No slew was left within 5% of the limit, ``eco_setup.tcl``
+swapped 31 cells (setup -30.5 to +11.1 ps), and no hold swap was needed.
+
+==========================================  ==================  ==================  ==================
+figure                                      signoff-top-d       first final, new    after the ECO
+==========================================  ==================  ==================  ==================
+shift hold buffers                          1,524               2,258               2,258
+setup, SS, flow's extracted session         +30.2 ps            -30.9 ps            +11.1 ps
+worst cell output slew, SS                  325.9 ps            345.1 ps            under 304 ps
+flat hold, shift FF                         -7.0 ps             +0.6 ps             see below
+==========================================  ==================  ==================  ==================
+
+The flat figures of the first final were read with the new reference (all four sessions passed: setup +10.8 ps at SS,
+hold +9.3 ps func and +0.6 ps shift at FF, +18.9 ps shift at SS). The figures of the layout after the ECO are those
+of the whole run below.

@@ -84,19 +84,31 @@ jvu_top_06_joined_views.
   variant, safe only through pipeline latency), `fill_flush` is low out of a core reset (against C5), `stat_drained`
   takes separate synchronizers for the channel side's busy and flush levels with a four-cycle filter, and the top aborts
   on a channel reset only while a transfer is open. The bench cases of C2, C4 and C5 (`lead_after_channel_reset`,
-  `reset_at_flush_end`, `core_reset_in_flush`, with channel and core resets of minimum length) pass on the RTL. The C4
-  case showed that the RTL does not follow the rule that a partition holds its idle and flushed levels low while it
-  sees `stat_ch_reset`: a partition shows `stat_drained` beside `stat_ch_reset` for some core cycles after its channel
-  reset is asserted, and for the whole reset outside a flush. Four drains of that case ended in such a cycle. No check
-  at the top's ports can tell them from a reset that came after the drain, so the run passes. A check on the
+  `reset_at_flush_end`, `core_reset_in_flush`, with channel and core resets of minimum length) pass on the RTL with
+  seed 1. The C4 case showed that the RTL does not follow the rule that a partition holds its idle and flushed levels
+  low while it sees `stat_ch_reset`: a partition shows `stat_drained` beside `stat_ch_reset` for some core cycles after
+  its channel reset is asserted, and for the whole reset outside a flush. With seed 1, four drains of that case ended in
+  such a cycle and no check at the top's ports could tell them from a reset that came after the drain. Other seeds show
+  it at the ports (below). A check on the
   partition's pins (never `stat_drained` with `stat_ch_reset`) would fail on this RTL and is not written yet. The C2
   case cannot tell the two forms of the release rule apart on this RTL, since its ignore state counts down from the PHY
   latency. These need an RTL decision.
 - Listed miss: the C4 case fails on some seeds with "aborted result of #N LOAD ... 0.2 channel cycles after the reset of
-  channel 3 ended, within its 79-cycle quiet time": alone (`+test=reset_at_flush_end`) on 8 of seeds 1 to 40, and in
-  the run `resets`, which holds the three cases after the other reset cases, on 8 of seeds 1 to 12. It has not been
-  traced. It may be the `stat_drained` deviation above seen at the ports, or a bench tolerance that leaves out the
-  time from the drain's end to the result. The sign-off runs use seed 1, which passes.
+  channel 3 ended, within its 79-cycle quiet time": alone (`+test=reset_at_flush_end`) on seeds 2, 4, 5, 10, 21, 26, 34
+  and 37 of 1 to 40, and in the run `resets` on seeds 2, 3, 6, 8, 9, 10, 11 and 12 of 1 to 12. The sign-off runs use
+  seed 1, which passes. A trace of seed 5 shows the `stat_drained` deviation above at the ports, so the fault is in
+  the RTL. `ch_rst_n3` is asserted during the flush of an aborted LOAD, and the top sees `stat_ch_reset[3]` one core
+  edge later. The partition's quiet level (`jvu_channel_control`) does not include `ch_in_reset`, so `stat_drained[3]`
+  still shows the idle level from before the reset for two more core cycles, and the top ends the flush on it while
+  the channel is in reset. This breaks the rule that a partition holds its idle and flushed levels low while it sees
+  `stat_ch_reset` (specification, Protocol rules set by the models). Adding `~ch_in_reset` to the quiet term
+  made `resets` pass on seeds 1 to 12 and the C4 case on 39 of seeds 1 to 40 in a bench run on the RTL alone. It is
+  not applied, since it needs both levels laid out again.
+- Listed weakness of the bench: with that change, C4 seed 11 fails on "command or write word from a partition whose
+  channel side is in reset", because `ch_rst_n0` is asserted exactly on a `ch_clk0` edge, which the PHY model counts
+  as the first reset edge and the RTL's synchronizer does not. The abort timing check also measures the minimum reset
+  length back from the result rather than from the end of the drain, which leaves less margin than the specification's
+  path to `stat_ch_reset` allows.
 - A STORE whose result has returned can still have words in a partition's transmit buffer, and a channel reset then
   discards them without an abort status. The specification now says so (Channel reset).
 - `make model` needs more than one free core: on one core the message model runs past the check script's five-minute
