@@ -1,17 +1,21 @@
 # slew by ECO routing
 # A driver that its fastest twin leaves within 5% of the slew limit gets a buffer beside it, which then drives
-# the long wire. Only the new buffers move, and only the nets whose pins changed are routed again.
+# the long wire. Register clock pins within 5% of the clock slew limit at TT get a clock buffer among them on
+# their leaf net. Only the new buffers move, and only the nets whose pins changed are routed again. Nothing is
+# written when there is nothing to mend.
 source flow/open.tcl
 source flow/jvu_top/setup.tcl
 set ::clock_tree_built 1
 set eco_build $::env(ECO_BUILD)
 set buffer_cell BUFx4_ASAP7_75t_L
+set clock_slew_limit 57.0
 
-read_views
+read_views typical
 read_db $build/route.odb
 source flow/swaps.tcl
 puts "[apply_swaps $build/final_swaps.txt] earlier swaps applied"
 read_constraints
+read_spef $build/final_typical.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -20,6 +24,24 @@ set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 set channel [open $build/final_slew_left.txt]
 set drivers [split [string trim [read $channel]] "\n"]
 close $channel
+
+# slow register clock pins at TT, by leaf net
+set clock_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew >= $clock_slew_limit} {
+        dict lappend clock_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        puts [format "  %s: clock slew %.1f ps" [get_full_name $pin] $slew]
+    }
+}
+if {![llength $drivers] && ![dict size $clock_sinks]} {
+    puts "nothing to mend"
+    exit
+}
 
 remove_fillers
 global_route -start_incremental
@@ -51,6 +73,23 @@ foreach name $drivers {
         lappend touched [get_full_name [get_nets -of_objects $load]]
     }
     puts "  $name: $buffer_cell $buffer_name drives [llength $loads] loads"
+}
+dict for {net_name pins} $clock_sinks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    incr count
+    set buffer_name clock_slew_$count
+    insert_buffer -buffer_cell [lindex $cts_buffers 0] -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_out
+    lappend touched $net_name [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    puts "  $net_name: [lindex $cts_buffers 0] $buffer_name drives [llength $pins] clock pins"
 }
 detailed_placement
 foreach inst $fixed {

@@ -10,18 +10,19 @@ exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 
 file delete -force $build/final_swaps.txt
 exec openroad -exit -no_init -threads $::env(THREADS) flow/eco_slew.tcl >@stdout 2>@1
 
-# slow wires that no twin mends
-# Their drivers get a buffer by ECO routing, and the layout, with the swaps built in, is extracted and
-# mended again in a folder of its own. Its sessions find the partition's views beside that folder.
-set eco_build $build
-if {[file size $build/final_slew_left.txt]} {
-    set eco_build $build/eco
-    file delete -force $eco_build
-    file mkdir $eco_build
+# slow wires that no twin mends, and slow clock pins
+# They get buffers by ECO routing, and the layout, with the swaps built in, is extracted and mended again
+# in a folder of its own. Its sessions find the partition's views beside that folder.
+set eco_build $build/eco
+file delete -force $eco_build
+file mkdir $eco_build
+exec env ECO_BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/eco_buffer.tcl >@stdout 2>@1
+if {[file exists $eco_build/route.odb]} {
     exec ln -sfn ../flow-jvu_channel $build/flow-jvu_channel
-    exec env ECO_BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/jvu_top/eco_buffer.tcl >@stdout 2>@1
     exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@1
     exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/eco_slew.tcl >@stdout 2>@1
+} else {
+    set eco_build $build
 }
 exec env BUILD=$eco_build openroad -exit -no_init -threads $::env(THREADS) flow/eco_setup.tcl >@stdout 2>@1
 foreach mode {shift func} {
