@@ -126,7 +126,7 @@ repeats only the stages whose inputs changed.
 |---|---|
 | `make ci` | the test command that CI runs: the flow through global placement of `jvu_channel`, the partition's views from its placed database, `signoff run --early` on the placed partition and on the top's synthesized netlist, the Python model's self-tests, the receive-buffer overrun bench, the floorplan check of the placed partition, the four-state reset simulation, and `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make place-jvu_channel`, `make place-jvu_top` | synthesis, floorplan, power grid, placement |
-| `make final-jvu_channel`, `make final-jvu_top` | scan, clock trees, routing, the slew (top) and hold swaps after extraction, GDS, parasitics and the layout picture |
+| `make final-jvu_channel`, `make final-jvu_top` | scan, clock trees, routing, the threshold swaps for slew and setup (top) and hold after extraction, a buffer by ECO routing for a slew that no swap mends (top), GDS, parasitics and the layout picture |
 | `make views-jvu_channel`, `make views-jvu_top` | each level's LEF, and its Liberty at SS, TT and FF in `func` and in `shift`, one corner a session, and both modes joined in one view for each corner, which the top's sign-off reads for the partitions |
 | `make handoff` | both levels' hand-off views collected in `build/handoff/`, with the SDC of each mode as the final layout is timed (integration notes, Hand-off views) |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on each level with its record, the project's checks and the hand-off views; it fails unless both verdicts are PASS or OPEN and every project check passes |
