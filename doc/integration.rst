@@ -49,23 +49,25 @@ arrival midway between early and late, from the final layouts of the run named i
      - FF
      - layout
    * - ``core_clk`` port to the last register, both levels
-     - 565.0 ps
-     - 359.1 ps
-     - signoff-top-d
+     - 563.5 ps
+     - 339.3 ps
+     - f7c387f
    * - ``core_clk`` skew over the registers of both levels
-     - 86.9 ps
-     - 72.7 ps
-     - signoff-top-d
+     - 89.3 ps
+     - 56.3 ps
+     - f7c387f
    * - ``core_clk`` pin of a partition to its registers, median
      - 256.1 ps
      - 153.2 ps
-     - signoff-channel-l
+     - signoff-channel-m
    * - ``ch_clk`` pin of a partition to its last register
      - 217.3 ps
      - 127.7 ps
-     - signoff-channel-l
+     - signoff-channel-m
 
-The partitions' layout is that of signoff-channel-i, so their figures are the same in every later run.
+The partitions' placement and wiring are those of signoff-channel-i; signoff-channel-m differs from it only by cells
+swapped to their twins of another threshold voltage. The layout f7c387f is the top of ``make signoff`` at that
+commit.
 
 Pin map
 -------
@@ -89,8 +91,8 @@ Scan
 In shift ``test_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 100 MHz. The block has eight
 chains, ``scan_in[N]`` to ``scan_out[N]``. Chains 2p and 2p+1 enter partition p in its channel domain, pass through
 one of its two chains each, and end in a share of the top's own registers in the core domain. A DLLx1 lockup latch
-sits where a chain passes from one clock domain to the next, including the entry into and exit from a partition. In the partition of signoff-channel-l its two chains hold 2,500 and
-2,502 flops with one lockup latch each, and in the top of signoff-top-d the eight chains hold 2,836 or 2,837 flops. The
+sits where a chain passes from one clock domain to the next, including the entry into and exit from a partition. In the partition of signoff-channel-m its two chains hold 2,500 and
+2,502 flops with one lockup latch each, and in the top of f7c387f the eight chains hold 2,836 or 2,837 flops. The
 scan flops' outputs are inverted, so a pattern shifts through inverted at every flop, as ``make check-scan-shift``
 expects.
 

@@ -78,5 +78,31 @@ flat hold, shift FF                         -7.0 ps             +0.6 ps         
 ==========================================  ==================  ==================  ==================
 
 The flat figures of the first final were read with the new reference (all four sessions passed: setup +10.8 ps at SS,
-hold +9.3 ps func and +0.6 ps shift at FF, +18.9 ps shift at SS). The figures of the layout after the ECO are those
-of the whole run below.
+hold +9.3 ps func and +0.6 ps shift at FF, +18.9 ps shift at SS).
+
+Whole run at 445b039 (signoff-channel-m, signoff-top-e)
+--------------------------------------------------------
+
+``make signoff`` from a clean checkout at 445b039 gave SIGNOFF PASS for the partition (28 checks) and SIGNOFF FAIL for
+the top on one check::
+
+    FAIL  clocks  slew/func/TT: 71.45 ps (at most 60), u_reduce/acc[50]$_SDFF_PP0_/CLK; 4 of 2700 pins over
+                  slew/shift/TT: 71.45 ps (at most 60), u_reduce/acc[50]$_SDFF_PP0_/CLK; 4 of 2700 pins over
+    SIGNOFF FAIL jvu_top (not signed off): 28 passed; failed: clocks
+
+The top's setup was +11.1 ps, hold +9.8 ps in both modes at FF, IR 1.11%, DRC and LVS clean. Three of the four pins
+(``u_reduce/acc[49]``, ``[50]``, ``[53]``) hang on the leaf net ``clknet_leaf_261_core_clock``, whose BUFx8 drives
+them over a long wire with 23 ps of slew at its output; the fourth is ``stage1_aligned[23]`` at 63.2 ps. The same
+leaf explains the 94 ps late launch of the setup path above. The quick check of the first final had shown the same
+failure (71.40 ps), but its clock result was read only after the commit. The project's checks failed on the
+partition's utilization alone (54.3%); flat timing passed in both modes at both corners. ``signoff run --release`` on
+the partition at the same commit gave SIGNOFF PASS.
+
+``flow/jvu_top/eco_buffer.tcl`` now also reads the typical corner and puts a BUFx8 at the centre of the register
+clock pins of a leaf net that are within 5% of the 60 ps limit, and the final stage runs it whenever it finds
+something to mend. On this layout it added ``clock_slew_4`` (three pins) and ``clock_slew_5`` (one pin) beside the
+three data buffers. The ECO routing ended clean, and ``eco_setup.tcl`` then swapped 31 cells (setup +10.8 ps).
+
+A ``signoff run --release`` of the top beside ``make signoff`` at f7c387f was stopped by the machine running out of
+memory (the kernel killed the sign-off process, at 7.1 GB, among the other runs' compilations). It was not started
+again in this session.

@@ -33,3 +33,7 @@ signoff-top-c,jvu_top,signoff,34.8,0,-1.5,0,0,3231,cc53a43,whole run inside make
 signoff-channel-l,jvu_channel,signoff,32.1,0,0.2,0,0,5182,02711f6,whole run inside make signoff from a clean checkout at 02711f6 (same partition layout): SIGNOFF PASS; coverage 99.1/99.0; mutants 96.7% and 100% (control); IR 0.18%
 signoff-top-d,jvu_top,signoff,30.2,0,6.5,0,0,3441,02711f6,whole run inside make signoff at 02711f6 (hold views in the top's hold repair): SIGNOFF FAIL on electrical alone (hold6799/Y 325.9 ps against 320 at SS); hold +9.1 func +6.5 shift at FF; IR 1.111%; flat func met; flat shift hold +4.1 SS and -7.0 FF (instruction input ports); runs/jvu_top_06
 skew-bench-d,jvu_top,bench,,,,,,,02711f6,skewed-clock case on the RTL and on the routed netlists of signoff-top-d and signoff-channel-l: 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_d.txt
+signoff-channel-m,jvu_channel,signoff,30.1,0,1.0,0,0,5182,445b039,whole run inside make signoff at 445b039 (partition final with 766 hold swaps at a 6 ps margin): SIGNOFF PASS; utilization 54.26%; runs/jvu_top_07
+release-channel-a,jvu_channel,release,30.1,0,1.0,0,0,5182,445b039,signoff run --release on the partition at 445b039: SIGNOFF PASS
+jvu_top_07_first_final,jvu_top,final,-30.9,-41.8,9.8,0,0,,3cc2cb6+flow,top from its floorplan on the new partition views; 2258 shift hold buffers; setup -55.8 ps on the routed estimate; slew 345.1 ps at hold6937; runs/jvu_top_07
+signoff-top-e,jvu_top,signoff,11.1,0,9.8,0,0,3467,445b039,whole run inside make signoff at 445b039 (setup swaps and slew buffers by ECO in the final stage): SIGNOFF FAIL on clocks alone (4 register clock pins up to 71.45 ps against 60 at TT); runs/jvu_top_07

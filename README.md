@@ -8,62 +8,63 @@ partitions under `jvu_top`, which holds the sequencer, the reduction tree, the r
 
 ![jvu_top layout](doc/jvu_top.png)
 
-The routed `jvu_top` of signoff-top-d (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions
+The routed `jvu_top` of commit f7c387f (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions
 (light blue) along the south edge, the 16 macros (orange) above them, the top's standard cells (green) in the band under
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: `jvu_channel` signed off; `jvu_top` not signed off, on one slew of 325.9 ps against 320 ps.** In `make
-signoff` from a clean checkout at 02711f6 the partition gave SIGNOFF PASS (signoff-channel-l) and the top SIGNOFF FAIL
-on the electrical check alone (signoff-top-d). Flat timing of both levels misses hold by 7.0 ps in shift at FF on the
-top's instruction inputs, and the partition's utilization is 54.3% against 54%. Release 1.0 has not been made. Open
-items are below and in `signoff/pending`.
+**Status: `jvu_channel` signed off; `jvu_top` not signed off, on the clock slew at four register clock pins (71.45 ps
+against 60 ps at TT, signoff-top-e).** `make signoff` from a clean checkout at 445b039 gave SIGNOFF PASS for the
+partition (signoff-channel-m) and SIGNOFF FAIL for the top on that check alone (signoff-top-e). The top's final stage
+now puts a clock buffer on such pins. Its layout at f7c387f passes the project's flat timing, clock, Gray, scan and
+netlist-bench checks, and the sign-off command's run on it had not ended when these figures were written. The
+partition's utilization is 54.3% against 54%. Release 1.0 has not been made. Open items are below and in
+`signoff/pending`.
 
 ## Targets and results
 
-signoff-channel-l and signoff-top-d are the sign-off command's runs inside `make signoff` from a clean checkout of
-02711f6; the project's checks in the same run name their make target. The partition's layout is that of
-signoff-channel-i (flow at caca629, RTL from 4f07ab5). Run records are in `runs/`: the top's last runs in
-jvu_top_06_joined_views.
+signoff-channel-m and signoff-top-e are the sign-off command's runs inside `make signoff` from a clean checkout of
+445b039. The project's checks name their make target, and their figures come from `make signoff` at f7c387f, whose
+top layout differs from that of signoff-top-e by five ECO buffers (three data, two clock) and their rerouting. The
+partition's layout is the same in both. Run records are in `runs/`: the last runs in jvu_top_07_final_eco.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +32.1 ps | signoff-channel-l | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +0.2 ps shift (FF) | signoff-channel-l | met |
-| setup at SS, top | as above | +30.2 ps | signoff-top-d | met |
-| hold, top, func and shift | as above | +9.1 ps func (FF), +6.5 ps shift (FF) | signoff-top-d | met |
-| flat timing of both levels, func | setup and hold met | setup +30.2 ps (SS), hold +9.3 ps (FF) | make check-flat-timing | met |
-| flat timing of both levels, shift | setup and hold met | hold +4.1 ps (SS), -7.0 ps (FF) | make check-flat-timing | open |
-| slew, capacitance, fanout | kit limits | one pin at 325.9 ps against 320 ps (SS), top | signoff-top-d | open |
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +30.1 ps | signoff-channel-m | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +1.0 ps shift (FF) | signoff-channel-m | met |
+| setup at SS, top | as above | +11.1 ps | signoff-top-e | met |
+| hold, top, func and shift | as above | +9.8 ps func (FF), +9.8 ps shift (FF) | signoff-top-e | met |
+| flat timing of both levels, func | setup and hold met | setup +10.8 ps (SS), hold +9.3 ps (FF) | make check-flat-timing | met |
+| flat timing of both levels, shift | setup and hold met | hold +18.9 ps (SS), +0.6 ps (FF) | make check-flat-timing | met |
+| slew, capacitance, fanout | kit limits | within the limits | signoff-top-e, signoff-channel-m | met |
+| clock slew at register clock pins | 60 ps at TT | 71.45 ps at four top pins | signoff-top-e | open |
 | `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets | met |
-| `core_clk` skew across both levels | 100 ps | 86.9 ps SS, 72.7 ps FF | make check-clock-targets | met |
-| `core_clk` insertion | 600 ps | 565.0 ps SS, 359.1 ps FF | make check-clock-targets | met |
+| `core_clk` skew across both levels | 100 ps | 89.3 ps SS, 56.3 ps FF | make check-clock-targets | met |
+| `core_clk` insertion | 600 ps | 563.5 ps SS, 339.3 ps FF | make check-clock-targets | met |
 | `ch_clk` skew in the partition | 80 ps | 15.0 ps SS, 10.8 ps FF | make check-clock-targets | met |
 | `ch_clk` insertion from the partition pin | 350 ps | 217.3 ps SS, 127.7 ps FF | make check-clock-targets | met |
-| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.7 ps and 21.2 ps at SS, 97.2 ps and 5.6 ps at FF | make check-gray (runs/gray_report_top_d.txt) | met |
-| partition utilization | 54% | 54.3% | make check-floorplan-jvu_channel | open |
-| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-l (goals) | met |
-| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-l, signoff-top-d | met |
-| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-l, signoff-top-d | met |
-| power on the workload | | 7.34 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-l, signoff-top-d | |
+| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.8 ps and 21.2 ps at SS, 97.5 ps and 6.4 ps at FF | make check-gray (runs/gray_report_top_f.txt) | met |
+| partition utilization | 54% | 54.3% (54.26%) | make check-floorplan-jvu_channel, signoff-channel-m | open |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-m (goals) | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-m, signoff-top-e | met |
+| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-m, signoff-top-e | met |
+| power on the workload | | 7.33 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-m, signoff-top-e | |
 | reserved M6 tracks in the abstracts | every third open | 470 of 470 open in the partition, 1,880 of 1,880 over the partitions at the top | make check-floorplan | met |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-l, signoff-top-d | met |
-| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-l, signoff-top-d | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-d, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-d, make check-netlist-bench (runs/skew_bench_d.txt) | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-d, bench | met |
-| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-l, signoff-top-d | |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-m, signoff-top-e | met |
+| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-m, signoff-top-e | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-e, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-e, make check-netlist-bench (runs/skew_bench_f.txt) | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-e, bench | met |
+| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-m, signoff-top-e | |
 
 ## Open items
 
-- The top's slew: the hold cell `u_regfile/u_sram_c1_b0_h1/hold6799` drives 35 um of wire to its macro pin, 325.9 ps
-  against 320 ps at SS, after the final stage had already swapped it to its fastest twin. The top's hold repair on the
-  partitions' hold views placed it after the last slew repair. A slew repair after the shift hold repair, or a buffer
-  added by ECO on the routed database, is the next step.
-- Flat timing in shift at FF: hold -7.0 ps on the top's instruction inputs (`ins_data[3]` into `u_sequencer/entry`).
-  Flat timing counts their port delay from the mean `scan_clk` arrival over the registers of both levels (264.7 ps),
-  the top alone from its own registers, where the sign-off command passes these ports. The flat session needs the top's
-  own reference for the top's ports.
+- Flat timing reads hold inside the partitions in shift at FF with little margin (+0.6 ps at
+  `u_channel*/u_rx_buffer/read_lap_error`). The partition keeps 6 ps of hold in its final stage, but that path has no
+  hold buffer and only one cell with a slower twin loaded in the flow, so it gained 0.8 ps.
+- The top's functional setup after the shift hold repair depends on the final stage's threshold swaps: on the routed
+  estimate it read -55.8 ps, and extracted -30.9 ps before the swaps (run record jvu_top_07). The shift hold repair
+  places 2,258 buffers, which the functional session does not see.
 - The sign-off command's hold at the partitions' pins rests on the partitions' Liberty views, whose arcs have one
   delay table each, which does not follow the shortest path. The flow now writes hold views (each clock-to-output table moved to the
   output's earliest arrival) and the top's hold repair reads them, which took flat hold at the macros' write data from
@@ -73,7 +74,10 @@ jvu_top_06_joined_views.
   delay each inside the partition (about 90 um2). An earlier capture clock for the PHY registers and fixed delay-cell
   chains were tried and saved under 6 um2 (run record jvu_channel_10).
 - The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
-  registers run up to 95 ps ahead of the top's macros; the top's shift hold repair pays for it with 1,524 buffers.
+  registers run up to 95 ps ahead of the top's macros, and the top's shift hold repair pays for it with 2,258 buffers.
+- The top drives some partition inputs with long wires: on the routed estimate their slew at the pin reached 987 ps at
+  SS (`u_channel3/seq_scalar[1]`). The sign-off command does not check slew at a hardened block's pins, and the
+  partition's views do not limit it, so flat timing is the only judge there.
 - Mutant survivor 15 of the partition (SE inverted at the ALU clock gate): it only clocks the ALU result registers in
   every cycle, and each IOP write still takes the result loaded in the cycle after its operand, so no port of the RTL
   shows it in either mode; only the netlist's chains would. Survivor 107 of the top (the fold order at two lanes): at two
