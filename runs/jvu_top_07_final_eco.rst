@@ -104,5 +104,6 @@ something to mend. On this layout it added ``clock_slew_4`` (three pins) and ``c
 three data buffers. The ECO routing ended clean, and ``eco_setup.tcl`` then swapped 31 cells (setup +10.8 ps).
 
 A ``signoff run --release`` of the top beside ``make signoff`` at f7c387f was stopped by the machine running out of
-memory (the kernel killed the sign-off process, at 7.1 GB, among the other runs' compilations). It was not started
-again in this session.
+memory (the kernel killed the sign-off process, at 7.1 GB, among the other runs' compilations). Started again with a
+high OOM score, it was stopped by hand when the two top runs' compilations left 4 GB free, to keep the top's run in
+``make signoff``. The release run was not made in this session.

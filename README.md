@@ -16,9 +16,10 @@ routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/j
 **Status: `jvu_channel` signed off; `jvu_top` not signed off, on the clock slew at four register clock pins (71.45 ps
 against 60 ps at TT, signoff-top-e).** `make signoff` from a clean checkout at 445b039 gave SIGNOFF PASS for the
 partition (signoff-channel-m) and SIGNOFF FAIL for the top on that check alone (signoff-top-e). The top's final stage
-now puts a clock buffer on such pins. Its layout at f7c387f passes the project's flat timing, clock, Gray, scan and
-netlist-bench checks, and the sign-off command's run on it had not ended when these figures were written. The
-partition's utilization is 54.3% against 54%. Release 1.0 has not been made. Open items are below and in
+now puts a clock buffer on such pins. In `make signoff` at f7c387f the partition gave SIGNOFF PASS again
+(signoff-channel-n), and the top's layout passes the project's flat timing, clock and Gray checks; the top's sign-off
+run, its scan shift check and the netlist bench had not ended when this was written. The partition's utilization is
+54.3% against 54%. Release 1.0 has not been made. Open items are below and in
 `signoff/pending`.
 
 ## Targets and results
