@@ -107,3 +107,18 @@ A ``signoff run --release`` of the top beside ``make signoff`` at f7c387f was st
 memory (the kernel killed the sign-off process, at 7.1 GB, among the other runs' compilations). Started again with a
 high OOM score, it was stopped by hand when the two top runs' compilations left 4 GB free, to keep the top's run in
 ``make signoff``. The release run was not made in this session.
+
+Run at f7c387f (signoff-channel-n, signoff-top-f)
+--------------------------------------------------
+
+``make signoff`` from a clean checkout at f7c387f gave SIGNOFF PASS for the partition again (signoff-channel-n). The
+project's checks passed on the new top layout, apart from the partition's utilization. The top's run passed the
+clock check this time, along with the other checks that had ended when this record was written::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs           7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing       5 of 5 items passed
+
+Its power, IR, DRC, gate-level simulation, bench, coverage and mutant checks, and so its verdict, were still to come.

@@ -17,8 +17,9 @@ routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/j
 against 60 ps at TT, signoff-top-e).** `make signoff` from a clean checkout at 445b039 gave SIGNOFF PASS for the
 partition (signoff-channel-m) and SIGNOFF FAIL for the top on that check alone (signoff-top-e). The top's final stage
 now puts a clock buffer on such pins. In `make signoff` at f7c387f the partition gave SIGNOFF PASS again
-(signoff-channel-n), and the top's layout passes the project's flat timing, clock and Gray checks; the top's sign-off
-run, its scan shift check and the netlist bench had not ended when this was written. The partition's utilization is
+(signoff-channel-n), and the top's layout passes the project's flat timing, clock, Gray and scan shift checks. The
+top's sign-off run (signoff-top-f) had passed its clock check (16 of 16 items) and 18 other checks, slack, electrical,
+LVS and routing among them, and had not ended when this was written; neither had the netlist bench. The partition's utilization is
 54.3% against 54%. Release 1.0 has not been made. Open items are below and in
 `signoff/pending`.
 
