@@ -19,7 +19,8 @@ partition (signoff-channel-m) and SIGNOFF FAIL for the top on that check alone (
 now puts a clock buffer on such pins. In `make signoff` at f7c387f the partition gave SIGNOFF PASS again
 (signoff-channel-n), and the top's layout passes the project's flat timing, clock, Gray and scan shift checks. The
 top's sign-off run (signoff-top-f) had passed its clock check (16 of 16 items) and 18 other checks, slack, electrical,
-LVS and routing among them, and had not ended when this was written; neither had the netlist bench. The partition's utilization is
+LVS and routing among them, and had not ended when this was written. The skewed-clock case passes on its routed
+netlists (runs/skew_bench_f.txt). The partition's utilization is
 54.3% against 54%. Release 1.0 has not been made. Open items are below and in
 `signoff/pending`.
 
