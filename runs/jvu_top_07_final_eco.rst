@@ -111,14 +111,27 @@ high OOM score, it was stopped by hand when the two top runs' compilations left 
 Run at f7c387f (signoff-channel-n, signoff-top-f)
 --------------------------------------------------
 
-``make signoff`` from a clean checkout at f7c387f gave SIGNOFF PASS for the partition again (signoff-channel-n). The
-project's checks passed on the new top layout, apart from the partition's utilization. The top's run passed the
-clock check this time, along with the other checks that had ended when this record was written::
+``make signoff`` from a clean checkout at f7c387f gave SIGNOFF PASS on both levels::
 
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  lvs           7 of 7 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  routing       5 of 5 items passed
+    SIGNOFF PASS jvu_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jvu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its power, IR, DRC, gate-level simulation, bench, coverage and mutant checks, and so its verdict, were still to come.
+The top's clock slew was 30.8 ps at its worst register clock pin, setup +10.8 ps at SS, hold +9.8 ps at FF in both
+modes, IR 1.11%, DRC and LVS clean. The project's checks passed apart from the partition's utilization (54.3%), so
+``make signoff`` itself ended in an error after the verdicts.
+
+=====================================  ===================  ===================
+figure                                 signoff-top-e        signoff-top-f
+=====================================  ===================  ===================
+setup, SS                              +11.1 ps             +10.8 ps
+hold, func FF / shift FF               +9.8 / +9.8 ps       +9.8 / +9.8 ps
+worst register clock slew, TT          71.45 ps             30.8 ps
+static IR drop                         1.110%               1.110%
+flat setup, func SS                    not kept             +10.8 ps
+flat hold, func FF / shift FF          not kept             +9.3 / +0.6 ps
+flat core_clk skew, SS / FF            82.5 / 59.0 ps       89.3 / 56.3 ps
+core_clk insertion, SS / FF            556.7 / 342.5 ps     563.5 / 339.3 ps
+Gray buses, worst delay / spread, SS   192.8 / 21.2 ps      192.8 / 21.2 ps
+=====================================  ===================  ===================
+
+Not run on this commit: ``signoff run --release`` on either level.

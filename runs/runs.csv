@@ -39,3 +39,4 @@ jvu_top_07_first_final,jvu_top,final,-30.9,-41.8,9.8,0,0,,3cc2cb6+flow,top from 
 signoff-top-e,jvu_top,signoff,11.1,0,9.8,0,0,3467,445b039,whole run inside make signoff at 445b039 (setup swaps and slew buffers by ECO in the final stage): SIGNOFF FAIL on clocks alone (4 register clock pins up to 71.45 ps against 60 at TT); runs/jvu_top_07
 signoff-channel-n,jvu_channel,signoff,30.1,0,1.0,0,0,5182,f7c387f,whole run inside make signoff at f7c387f (same partition layout as signoff-channel-m): SIGNOFF PASS
 skew-bench-f,jvu_top,bench,,,,,,,f7c387f,skewed-clock case on the RTL and on the routed netlists of signoff-top-f and signoff-channel-n: 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_f.txt
+signoff-top-f,jvu_top,signoff,10.8,0,9.8,0,0,3467,f7c387f,whole run inside make signoff at f7c387f (ECO clock buffers on two leaf nets): SIGNOFF PASS; clock slew 30.8 ps; project checks all pass but partition utilization 54.3%; runs/jvu_top_07

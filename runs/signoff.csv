@@ -20,7 +20,7 @@ jvu_top,bench_cycles,9799
 jvu_top,bench_fill_gbps,51.2
 jvu_top,bench_fred_cycles,286
 jvu_top,bench_pin_to_bank_cycles,8.19
-jvu_top,cell_area_um2,3466.95
+jvu_top,cell_area_um2,3467.3
 jvu_top,core_area_um2,82845.7
 jvu_top,die_area_um2,84271.9
 jvu_top,excepted_endpoints,1456
@@ -28,8 +28,8 @@ jvu_top,exceptions,36
 jvu_top,hold_slack_ns,0.009805
 jvu_top,max_delays_ns,1
 jvu_top,period_ns,1.176
-jvu_top,power_mw,75.0097
-jvu_top,setup_slack_ns,0.011103
+jvu_top,power_mw,75.0128
+jvu_top,setup_slack_ns,0.010774
 jvu_top,synth_cells,19795
 jvu_top,timed_endpoints,18755
-jvu_top,wire_length_um,312558
+jvu_top,wire_length_um,312490

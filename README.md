@@ -13,52 +13,45 @@ The routed `jvu_top` of commit f7c387f (490.8 x 171.7 um), drawn from its GDS by
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: `jvu_channel` signed off; `jvu_top` not signed off, on the clock slew at four register clock pins (71.45 ps
-against 60 ps at TT, signoff-top-e).** `make signoff` from a clean checkout at 445b039 gave SIGNOFF PASS for the
-partition (signoff-channel-m) and SIGNOFF FAIL for the top on that check alone (signoff-top-e). The top's final stage
-now puts a clock buffer on such pins. In `make signoff` at f7c387f the partition gave SIGNOFF PASS again
-(signoff-channel-n), and the top's layout passes the project's flat timing, clock, Gray and scan shift checks. The
-top's sign-off run (signoff-top-f) had passed its clock check (16 of 16 items) and 18 other checks, slack, electrical,
-LVS and routing among them, and had not ended when this was written. The skewed-clock case passes on its routed
-netlists (runs/skew_bench_f.txt). The partition's utilization is
-54.3% against 54%. Release 1.0 has not been made. Open items are below and in
-`signoff/pending`.
+**Status: both levels give SIGNOFF PASS (signoff-channel-n, signoff-top-f, `make signoff` from a clean checkout at
+f7c387f); the partition's utilization (54.3% against 54%) stays open, and release 1.0 has not been made.** Every other
+project check passes on these layouts. The release runs (`signoff run --release`) were not made on this commit: the
+top's was stopped for lack of memory beside `make signoff`. Open items are below and in `signoff/pending`.
 
 ## Targets and results
 
-signoff-channel-m and signoff-top-e are the sign-off command's runs inside `make signoff` from a clean checkout of
-445b039. The project's checks name their make target, and their figures come from `make signoff` at f7c387f, whose
-top layout differs from that of signoff-top-e by five ECO buffers (three data, two clock) and their rerouting. The
-partition's layout is the same in both. Run records are in `runs/`: the last runs in jvu_top_07_final_eco.
+signoff-channel-n and signoff-top-f are the sign-off command's runs inside `make signoff` from a clean checkout of
+f7c387f, and the project's checks, which name their make target, come from the same run. signoff-channel-m and
+signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers and failed on clock slew alone. Run records are in `runs/`: the last runs in jvu_top_07_final_eco.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +30.1 ps | signoff-channel-m | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +1.0 ps shift (FF) | signoff-channel-m | met |
-| setup at SS, top | as above | +11.1 ps | signoff-top-e | met |
-| hold, top, func and shift | as above | +9.8 ps func (FF), +9.8 ps shift (FF) | signoff-top-e | met |
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +30.1 ps | signoff-channel-n | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +1.0 ps shift (FF) | signoff-channel-n | met |
+| setup at SS, top | as above | +10.8 ps | signoff-top-f | met |
+| hold, top, func and shift | as above | +9.8 ps func (FF), +9.8 ps shift (FF) | signoff-top-f | met |
 | flat timing of both levels, func | setup and hold met | setup +10.8 ps (SS), hold +9.3 ps (FF) | make check-flat-timing | met |
 | flat timing of both levels, shift | setup and hold met | hold +18.9 ps (SS), +0.6 ps (FF) | make check-flat-timing | met |
-| slew, capacitance, fanout | kit limits | within the limits | signoff-top-e, signoff-channel-m | met |
-| clock slew at register clock pins | 60 ps at TT | 71.45 ps at four top pins | signoff-top-e | open |
+| slew, capacitance, fanout | kit limits | within the limits | signoff-top-f, signoff-channel-n | met |
+| clock slew at register clock pins | 60 ps at TT | 30.8 ps top (71.45 ps in signoff-top-e, before the ECO clock buffers) | signoff-top-f | met |
 | `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets | met |
 | `core_clk` skew across both levels | 100 ps | 89.3 ps SS, 56.3 ps FF | make check-clock-targets | met |
 | `core_clk` insertion | 600 ps | 563.5 ps SS, 339.3 ps FF | make check-clock-targets | met |
 | `ch_clk` skew in the partition | 80 ps | 15.0 ps SS, 10.8 ps FF | make check-clock-targets | met |
 | `ch_clk` insertion from the partition pin | 350 ps | 217.3 ps SS, 127.7 ps FF | make check-clock-targets | met |
 | Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.8 ps and 21.2 ps at SS, 97.5 ps and 6.4 ps at FF | make check-gray (runs/gray_report_top_f.txt) | met |
-| partition utilization | 54% | 54.3% (54.26%) | make check-floorplan-jvu_channel, signoff-channel-m | open |
-| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-m (goals) | met |
-| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-m, signoff-top-e | met |
-| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-m, signoff-top-e | met |
-| power on the workload | | 7.33 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-m, signoff-top-e | |
+| partition utilization | 54% | 54.3% (54.26%) | make check-floorplan-jvu_channel, signoff-channel-n | open |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-n (goals) | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-n, signoff-top-f | met |
+| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-n, signoff-top-f | met |
+| power on the workload | | 7.33 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-n, signoff-top-f | |
 | reserved M6 tracks in the abstracts | every third open | 470 of 470 open in the partition, 1,880 of 1,880 over the partitions at the top | make check-floorplan | met |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-m, signoff-top-e | met |
-| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-m, signoff-top-e | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-e, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-e, make check-netlist-bench (runs/skew_bench_f.txt) | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-e, bench | met |
-| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-m, signoff-top-e | |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-n, signoff-top-f | met |
+| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-n, signoff-top-f | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-f, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-f, make check-netlist-bench (runs/skew_bench_f.txt) | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-f, bench | met |
+| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-n, signoff-top-f | |
 
 ## Open items
 
