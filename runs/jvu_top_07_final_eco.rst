@@ -127,8 +127,8 @@ setup, SS                              +11.1 ps             +10.8 ps
 hold, func FF / shift FF               +9.8 / +9.8 ps       +9.8 / +9.8 ps
 worst register clock slew, TT          71.45 ps             30.8 ps
 static IR drop                         1.110%               1.110%
-flat setup, func SS                    not kept             +10.8 ps
-flat hold, func FF / shift FF          not kept             +9.3 / +0.6 ps
+flat setup, func SS                    +11.1 ps             +10.8 ps
+flat hold, func FF / shift FF          +9.3 / +0.6 ps       +9.3 / +0.6 ps
 flat core_clk skew, SS / FF            82.5 / 59.0 ps       89.3 / 56.3 ps
 core_clk insertion, SS / FF            556.7 / 342.5 ps     563.5 / 339.3 ps
 Gray buses, worst delay / spread, SS   192.8 / 21.2 ps      192.8 / 21.2 ps
