@@ -14,9 +14,9 @@ the north ports and between the macros, the M8 and M9 supply straps (purple), th
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
 **Status: both levels give SIGNOFF PASS (signoff-channel-n, signoff-top-f, `make signoff` from a clean checkout at
-f7c387f); the partition's utilization (54.3% against 54%) stays open, and release 1.0 has not been made.** Every other
-project check passes on these layouts. The release runs (`signoff run --release`) were not made on this commit: the
-top's was stopped for lack of memory beside `make signoff`. Open items are below and in `signoff/pending`.
+f7c387f), and every project check passes except the partition's utilization (54.3% against 54%), which stays open.**
+This commit is the candidate for release 1.0, and its own `make signoff` and `--release` runs are recorded in `runs/`
+by the commit that follows it. Open items are below and in `signoff/pending`.
 
 ## Targets and results
 
