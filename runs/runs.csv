@@ -40,3 +40,7 @@ signoff-top-e,jvu_top,signoff,11.1,0,9.8,0,0,3467,445b039,whole run inside make 
 signoff-channel-n,jvu_channel,signoff,30.1,0,1.0,0,0,5182,f7c387f,whole run inside make signoff at f7c387f (same partition layout as signoff-channel-m): SIGNOFF PASS
 skew-bench-f,jvu_top,bench,,,,,,,f7c387f,skewed-clock case on the RTL and on the routed netlists of signoff-top-f and signoff-channel-n: 10.53 cycles pin to bank in both views, 3795 rows aligned, no overflow; runs/skew_bench_f.txt
 signoff-top-f,jvu_top,signoff,10.8,0,9.8,0,0,3467,f7c387f,whole run inside make signoff at f7c387f (ECO clock buffers on two leaf nets): SIGNOFF PASS; clock slew 30.8 ps; project checks all pass but partition utilization 54.3%; runs/jvu_top_07
+signoff-channel-o,jvu_channel,signoff,30.1,0,1.0,0,0,5182,081c144,whole run inside make signoff at the release 1.0 commit (f7c387f layouts): SIGNOFF PASS; utilization 54.3% open; runs/release_1_0
+signoff-top-g,jvu_top,signoff,10.8,0,9.8,0,0,3467,081c144,whole run inside make signoff at the release 1.0 commit: SIGNOFF PASS; project checks all pass but partition utilization; runs/release_1_0
+release-channel-b,jvu_channel,release,30.1,0,1.0,0,0,5182,081c144,signoff run --release on the partition after make signoff: SIGNOFF PASS (28 passed); runs/release_1_0
+release-top-a,jvu_top,release,10.8,0,9.8,0,0,3467,081c144,signoff run --release on the top after make signoff: SIGNOFF PASS (30 passed); runs/release_1_0

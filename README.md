@@ -13,15 +13,16 @@ The routed `jvu_top` of commit f7c387f (490.8 x 171.7 um), drawn from its GDS by
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: both levels give SIGNOFF PASS (signoff-channel-n, signoff-top-f, `make signoff` from a clean checkout at
-f7c387f), and every project check passes except the partition's utilization (54.3% against 54%), which stays open.**
-This commit is the candidate for release 1.0, and its own `make signoff` and `--release` runs are recorded in `runs/`
-by the commit that follows it. Open items are below and in `signoff/pending`.
+**Status: release 1.0 is commit 081c144. Both levels give SIGNOFF PASS in its `make signoff` (signoff-channel-o,
+signoff-top-g) and in `signoff run --release` (release-channel-b, release-top-a), and every project check passes except
+the partition's utilization (54.3% against 54%), which stays open, so the design is not signed off in full.** The
+release runs are recorded in runs/release_1_0. Open items are below and in `signoff/pending`.
 
 ## Targets and results
 
 signoff-channel-n and signoff-top-f are the sign-off command's runs inside `make signoff` from a clean checkout of
-f7c387f, and the project's checks, which name their make target, come from the same run. signoff-channel-m and
+f7c387f, and the project's checks, which name their make target, come from the same run. The release commit 081c144
+has the same flow and design files, and its runs (signoff-channel-o, signoff-top-g) gave the same figures. signoff-channel-m and
 signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers and failed on clock slew alone. Run records are in `runs/`: the last runs in jvu_top_07_final_eco.
 
 | target | specification | measured | source | verdict |
