@@ -33,13 +33,13 @@ at both levels, the four-state reset simulation, the two-lane fold check and the
 netlists (10.53 cycles pin to bank, no misalignment or overflow) passed. The hand-off views were collected in
 ``build/handoff/``.
 
-=================================  ===================  ===================
-figure                             partition            top
-=================================  ===================  ===================
-setup at SS                        +30.1 ps             +10.8 ps
-hold at FF, func / shift           +9.3 / +1.0 ps       +9.8 / +9.8 ps
-power on the workload, TT          7.33 mW              75.0 mW
-cell area                          5,181.9 um\ :sup:`2`  3,467.3 um\ :sup:`2`
-=================================  ===================  ===================
+=================================  =====================  =====================
+figure                             partition              top
+=================================  =====================  =====================
+setup at SS                        +30.1 ps               +10.8 ps
+hold at FF, func / shift           +9.3 / +1.0 ps         +9.8 / +9.8 ps
+power on the workload, TT          7.33 mW                75.0 mW
+cell area                          5,181.9 um\ :sup:`2`   3,467.3 um\ :sup:`2`
+=================================  =====================  =====================
 
 The design is not signed off in full: the partition's utilization target stays open (``signoff/pending``).
