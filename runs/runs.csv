@@ -44,3 +44,5 @@ signoff-channel-o,jvu_channel,signoff,30.1,0,1.0,0,0,5182,081c144,whole run insi
 signoff-top-g,jvu_top,signoff,10.8,0,9.8,0,0,3467,081c144,whole run inside make signoff at the release 1.0 commit: SIGNOFF PASS; project checks all pass but partition utilization; runs/release_1_0
 release-channel-b,jvu_channel,release,30.1,0,1.0,0,0,5182,081c144,signoff run --release on the partition after make signoff: SIGNOFF PASS (28 passed); runs/release_1_0
 release-top-a,jvu_top,release,10.8,0,9.8,0,0,3467,081c144,signoff run --release on the top after make signoff: SIGNOFF PASS (30 passed); runs/release_1_0
+jvu_channel_11_rvt_hold,jvu_channel,route,-53.2,-2730.2,12.0,0,0,5185,081c144+flow,trial from synthesis with RVT delay cells in every hold repair (and the drain-status RTL change): 53.9% utilization but functional setup -53.2 ps and max_delay -56.1 ps on the routed estimate; stopped; runs/jvu_channel_11
+jvu_channel_11_scan_size,jvu_channel,final,29.0,0,7.7,0,0,5126,3f74549,scan hold buffers resized by ECO routing in the final stage: 53.28% utilization; sign-off slack check alone failed shift hold at FF by 0.38 ps; backed out in 718cada; runs/jvu_channel_11
