@@ -102,11 +102,24 @@ The list is written without list quoting, so a name with escaped brackets loses 
 back. Every earlier list held names without brackets, since each earlier final stage read its list back without
 this error.
 
+With the names quoted, the pin lookup of the functional session escaped once, and ports skipped, the two
+``flow/eco_hold.tcl`` sessions were run by hand on the resized and extracted layout (outside ``make``, in a build
+folder of their own)::
+
+    shift hold after the swaps: -2.8 ps, 990 cells swapped
+    0 shift swaps undone for functional setup
+    func hold after the swaps: 10.0 ps, 0 cells swapped
+
+and the sign-off command's slack check alone on a database with those swaps passed::
+
+    PASS  slack        36 of 36 items passed, 157 s
+    figures: period_ns=1.176 setup_slack_ns=0.028983 hold_slack_ns=0.004491
+
 Status
 ------
 
-The sizing was committed (3f74549) and backed out (718cada), since the partition misses shift hold by 0.38 ps and
-the top has not been laid out on the new partition views. Release 1.0 keeps the 54.26% layout. To finish: quote the
-swap list's names, take the register swap into ``flow/eco_hold.tcl``, apply the sizing again, and build both levels
-with ``make signoff``. Not run: the resized partition's other sign-off checks, its flat timing and every top-level
-check.
+The sizing was committed (3f74549) and backed out (718cada). The sizing with the ``flow/eco_hold.tcl`` changes was
+committed again (033ff27) and backed out (b60e707), since neither level has been built with it by ``make`` and the top
+has not been laid out on the new partition views. Release 1.0 keeps the 54.26% layout. To finish, revert b60e707 and
+build both levels with ``make signoff``. Not run on the resized partition: every sign-off check but slack, the
+project's checks and its views in ``make``. Not run at all: the top on these partition views.

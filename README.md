@@ -73,9 +73,10 @@ signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers
   53.9% after routing but took functional setup to -53.2 ps on the routed estimate, because the shift repair puts a
   whole delay cell on port paths that need a few picoseconds. Resizing the 2,181 hold buffers ahead of scan inputs to
   the smallest delay cell that holds, by ECO routing in the partition's final stage, gave 53.3% (5,126 um2), but the
-  sign-off command's slack check then read -0.38 ps of shift hold at FF on the `read_lap_error` path above. That change
-  is backed out until the path is mended and both levels are laid out and signed off on it (run record
-  jvu_channel_11).
+  sign-off command's slack check then read -0.38 ps of shift hold at FF on the `read_lap_error` path above. With the
+  final hold swaps also allowed on the launching register, a hand-run of those sessions on the resized layout passed
+  the slack check (setup +29.0 ps, hold +4.5 ps). Both changes are backed out (b60e707) until both levels are built
+  and signed off on them (run record jvu_channel_11).
 - The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
   registers run up to 95 ps ahead of the top's macros, and the top's shift hold repair pays for it with 2,258 buffers.
 - The top drives some partition inputs with long wires: on the routed estimate their slew at the pin reached 987 ps at
