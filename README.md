@@ -23,7 +23,7 @@ release runs are recorded in runs/release_1_0. Open items are below and in `sign
 signoff-channel-n and signoff-top-f are the sign-off command's runs inside `make signoff` from a clean checkout of
 f7c387f, and the project's checks, which name their make target, come from the same run. The release commit 081c144
 has the same flow and design files, and its runs (signoff-channel-o, signoff-top-g) gave the same figures. signoff-channel-m and
-signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers and failed on clock slew alone. Run records are in `runs/`: the last runs in jvu_top_07_final_eco.
+signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers and failed on clock slew alone. Run records are in `runs/`, the latest being release_1_0 and jvu_channel_11.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
