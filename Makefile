@@ -85,7 +85,7 @@ route-%: cts-%
 # final database, netlist, DEF and parasitics, then the GDS merged with the cells' and macros' layouts
 final-%: route-%
 	@$(call stage,final,$*) $(unmatched) --inputs $(BUILD)/flow-$*/route.odb $(call common,$*) $(call sdc,$*) $(backend_inputs_$*) flow/$*/final.tcl \
-		flow/extract.tcl flow/eco_hold.tcl flow/swaps.tcl $(if $(filter jvu_top,$*),flow/eco_slew.tcl flow/eco_setup.tcl flow/jvu_top/eco_buffer.tcl) \
+		flow/extract.tcl flow/eco_hold.tcl flow/swaps.tcl $(if $(filter jvu_top,$*),flow/eco_slew.tcl flow/eco_setup.tcl flow/jvu_top/eco_buffer.tcl,flow/jvu_channel/eco_size.tcl) \
 		--outputs $(BUILD)/flow-$*/final.odb $(BUILD)/flow-$*/final.def $(BUILD)/flow-$*/final.v \
 		$(foreach corner,$(corners),$(BUILD)/flow-$*/final_$(corner).spef) -- $(call openroad,$*,final)
 	@$(call stage,gds,$*) --inputs $(BUILD)/flow-$*/final.def $(gds_lefs) $(extra_lefs_$*) $(gds_cells) $(extra_gds_$*) \

@@ -1,10 +1,11 @@
 # hold after routing, by threshold flavour
 # A hold miss that only the extracted wires show is mended by swapping the hold buffers of its path to
 # their regular-threshold twins, which have the same layout and are slower, so nothing is placed or
-# routed again. A path without hold buffers has its logic cells swapped instead. A swap that leaves its
-# endpoint less than 20 ps of setup in this session's mode is undone. The swaps are kept in a list that
-# the final database applies. The functional session runs last: it undoes a logic cell swap of the
-# shift session that leaves less than 20 ps of functional setup through the cell, and times every swap.
+# routed again. A path without hold buffers has its logic cells and its launching register swapped
+# instead. A swap that leaves its endpoint less than 20 ps of setup in this session's mode is undone. The
+# swaps are kept in a list that the final database applies. The functional session runs last: it undoes
+# a logic cell or register swap of the shift session that leaves less than 20 ps of functional setup
+# through the cell, and times every swap.
 source flow/open.tcl
 source flow/$block/setup.tcl
 set ::clock_tree_built 1
@@ -58,7 +59,9 @@ proc setup_through {inst} {
         if {![$iterm isOutputSignal]} {
             continue
         }
-        set pin [get_pins [string map {\[ \\[ \] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        # database names keep some brackets escaped and some not
+        set name [string map {\\[ [ \\] ]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
         set slack [get_property $pin slack_max]
         if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
             set worst $slack
@@ -107,15 +110,15 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             -endpoint_path_count 1] {
         set cells {}
         set logic {}
-        foreach point [lrange [get_property $path points] 1 end] {
+        foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
                 continue
             }
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             if {[is_hold_cell $inst]} {
                 lappend cells $inst
-            } elseif {![[$inst getMaster] isSequential]} {
+            } else {
                 lappend logic $inst
             }
         }
@@ -148,7 +151,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             continue
         }
         dict for {inst name} $before {
-            lappend swaps "[$inst getName] [[$inst getMaster] getName] $name"
+            lappend swaps [list [$inst getName] [[$inst getMaster] getName] $name]
         }
         incr changed
     }
