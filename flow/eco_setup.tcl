@@ -53,7 +53,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         foreach inst $cells {
             set twin [faster_twin [[$inst getMaster] getName]]
             if {$twin ne ""} {
-                lappend swaps "[$inst getName] $twin"
+                lappend swaps [list [$inst getName] $twin]
                 $inst swapMaster [[ord::get_db] findMaster $twin]
                 incr count
             }
