@@ -46,3 +46,6 @@ release-channel-b,jvu_channel,release,30.1,0,1.0,0,0,5182,081c144,signoff run --
 release-top-a,jvu_top,release,10.8,0,9.8,0,0,3467,081c144,signoff run --release on the top after make signoff: SIGNOFF PASS (30 passed); runs/release_1_0
 jvu_channel_11_rvt_hold,jvu_channel,route,-53.2,-2730.2,12.0,0,0,5185,081c144+flow,trial from synthesis with RVT delay cells in every hold repair (and the drain-status RTL change): 53.9% utilization but functional setup -53.2 ps and max_delay -56.1 ps on the routed estimate; stopped; runs/jvu_channel_11
 jvu_channel_11_scan_size,jvu_channel,final,29.0,0,7.7,0,0,5126,3f74549,scan hold buffers resized by ECO routing in the final stage: 53.28% utilization; sign-off slack check alone failed shift hold at FF by 0.38 ps; backed out in 718cada; runs/jvu_channel_11
+jvu_top_08_route,jvu_top,route,0.8,0,20.1,0,,,280eec7,top laid out again on the resized partition's views: routed estimate before the final swaps (release layout -55.8 ps); runs/jvu_channel_12
+signoff-channel-p,jvu_channel,signoff,29.0,0,4.5,0,0,5087,280eec7,whole run inside make signoff from a clean clone with the scan hold buffers resized: SIGNOFF PASS; utilization 53.28%; runs/jvu_channel_12
+signoff-top-h,jvu_top,signoff,33.9,0,0.3,0,0,3459,280eec7,whole run inside make signoff on the resized partition: SIGNOFF PASS; every project check passes; runs/jvu_channel_12

@@ -13,72 +13,69 @@ The routed `jvu_top` of commit f7c387f (490.8 x 171.7 um), drawn from its GDS by
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: release 1.0 is commit 081c144. Both levels give SIGNOFF PASS in its `make signoff` (signoff-channel-o,
-signoff-top-g) and in `signoff run --release` (release-channel-b, release-top-a), and every project check passes except
-the partition's utilization (54.3% against 54%), which stays open, so the design is not signed off in full.** The
-release runs are recorded in runs/release_1_0. Open items are below and in `signoff/pending`.
+**Status: `make signoff` from a clean clone of 280eec7 gives SIGNOFF PASS on both levels (signoff-channel-p,
+signoff-top-h), and every project check passes, the partition's utilization (53.3%) included.** That run is recorded
+in runs/jvu_channel_12. Release 1.0 is still commit 081c144, whose partition misses utilization at 54.3%, since
+`signoff run --release` has not been run on the layouts of 280eec7 (runs/release_1_0). Open items are below.
 
 ## Targets and results
 
-signoff-channel-n and signoff-top-f are the sign-off command's runs inside `make signoff` from a clean checkout of
-f7c387f, and the project's checks, which name their make target, come from the same run. The release commit 081c144
-has the same flow and design files, and its runs (signoff-channel-o, signoff-top-g) gave the same figures. signoff-channel-m and
-signoff-top-e are the runs at 445b039, whose top lacks the two ECO clock buffers and failed on clock slew alone. Run records are in `runs/`, the latest being release_1_0 and jvu_channel_11.
+signoff-channel-p and signoff-top-h are the sign-off command's runs inside `make signoff` from a clean clone of
+280eec7 (run record jvu_channel_12), and the project's checks, which name their make target, come from the same run.
+Its partition has the scan hold buffers resized and the launching registers swapped in its final stage (run record
+jvu_channel_11). The release 1.0 figures are in runs/release_1_0. Run records are in `runs/`, the latest being
+jvu_channel_12.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +30.1 ps | signoff-channel-n | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.3 ps func (FF), +1.0 ps shift (FF) | signoff-channel-n | met |
-| setup at SS, top | as above | +10.8 ps | signoff-top-f | met |
-| hold, top, func and shift | as above | +9.8 ps func (FF), +9.8 ps shift (FF) | signoff-top-f | met |
-| flat timing of both levels, func | setup and hold met | setup +10.8 ps (SS), hold +9.3 ps (FF) | make check-flat-timing | met |
-| flat timing of both levels, shift | setup and hold met | hold +18.9 ps (SS), +0.6 ps (FF) | make check-flat-timing | met |
-| slew, capacitance, fanout | kit limits | within the limits | signoff-top-f, signoff-channel-n | met |
-| clock slew at register clock pins | 60 ps at TT | 30.8 ps top (71.45 ps in signoff-top-e, before the ECO clock buffers) | signoff-top-f | met |
-| `core_clk` skew in the partition | 80 ps | 31.8 ps SS, 25.2 ps FF (derated spread 75.2 / 48.2 ps) | make check-clock-targets | met |
-| `core_clk` skew across both levels | 100 ps | 89.3 ps SS, 56.3 ps FF | make check-clock-targets | met |
-| `core_clk` insertion | 600 ps | 563.5 ps SS, 339.3 ps FF | make check-clock-targets | met |
-| `ch_clk` skew in the partition | 80 ps | 15.0 ps SS, 10.8 ps FF | make check-clock-targets | met |
-| `ch_clk` insertion from the partition pin | 350 ps | 217.3 ps SS, 127.7 ps FF | make check-clock-targets | met |
-| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.8 ps and 21.2 ps at SS, 97.5 ps and 6.4 ps at FF | make check-gray (runs/gray_report_top_f.txt) | met |
-| partition utilization | 54% | 54.3% (54.26%) | make check-floorplan-jvu_channel, signoff-channel-n | open |
-| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-n (goals) | met |
-| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-n, signoff-top-f | met |
-| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-n, signoff-top-f | met |
-| power on the workload | | 7.33 mW partition, 75.0 mW top with partitions and macros, at TT | signoff-channel-n, signoff-top-f | |
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +29.0 ps | signoff-channel-p | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +7.7 ps func (FF), +4.5 ps shift (FF) | signoff-channel-p | met |
+| setup at SS, top | as above | +33.9 ps | signoff-top-h | met |
+| hold, top, func and shift | as above | +12.7 ps func (FF), +0.3 ps shift (FF) | signoff-top-h | met |
+| flat timing of both levels, func | setup and hold met | setup +28.9 ps (SS), hold +7.7 ps (FF) | make check-flat-timing | met |
+| flat timing of both levels, shift | setup and hold met | hold +19.3 ps (SS), +4.1 ps (FF) | make check-flat-timing | met |
+| slew, capacitance, fanout | kit limits | within the limits | signoff-top-h, signoff-channel-p | met |
+| clock slew at register clock pins | 60 ps at TT | 53.4 ps top, 24.1 ps partition | signoff-top-h, signoff-channel-p | met |
+| `core_clk` skew in the partition | 80 ps | 31.6 ps SS, 24.5 ps FF (derated spread 74.9 ps at SS) | make check-clock-targets | met |
+| `core_clk` skew across both levels | 100 ps | 56.6 ps SS, 39.1 ps FF | make check-clock-targets | met |
+| `core_clk` insertion | 600 ps | 533.4 ps SS, 326.1 ps FF | make check-clock-targets | met |
+| `ch_clk` skew in the partition | 80 ps | 15.1 ps SS, 10.9 ps FF | make check-clock-targets | met |
+| `ch_clk` insertion from the partition pin | 350 ps | 217.2 ps SS, 127.8 ps FF | make check-clock-targets | met |
+| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 192.8 ps and 21.0 ps at SS, 97.5 ps and 6.3 ps at FF | make check-gray (runs/gray_report_top_h.txt) | met |
+| partition utilization | 54% | 53.3% (53.28%) | make check-floorplan-jvu_channel, signoff-channel-p | met |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-p (goals) | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.11% top | signoff-channel-p, signoff-top-h | met |
+| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-p, signoff-top-h | met |
+| power on the workload | | 7.32 mW partition, 74.9 mW top with partitions and macros, at TT | signoff-channel-p, signoff-top-h | |
 | reserved M6 tracks in the abstracts | every third open | 470 of 470 open in the partition, 1,880 of 1,880 over the partitions at the top | make check-floorplan | met |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-n, signoff-top-f | met |
-| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-n, signoff-top-f | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-f, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-f, make check-netlist-bench (runs/skew_bench_f.txt) | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-f, bench | met |
-| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-n, signoff-top-f | |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.2% top | signoff-channel-p, signoff-top-h | met |
+| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 95% top | signoff-channel-p, signoff-top-h | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-h, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 10.53 (skewed-clock case on the RTL and the routed netlists) | signoff-top-h, make check-netlist-bench (runs/skew_bench_h.txt) | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-h, bench | met |
+| cells | about 27,000 partition, 17,000 top | 34,142 and 19,795 synthesized (FP_LANES = 2) | signoff-channel-p, signoff-top-h | |
 
 ## Open items
 
-- Flat timing reads hold inside the partitions in shift at FF with little margin (+0.6 ps at
-  `u_channel*/u_rx_buffer/read_lap_error`). The partition keeps 6 ps of hold in its final stage, but that path has no
-  hold buffer and only one cell with a slower twin loaded in the flow, so it gained 0.8 ps.
-- The top's functional setup after the shift hold repair depends on the final stage's threshold swaps: on the routed
-  estimate it read -55.8 ps, and extracted -30.9 ps before the swaps (run record jvu_top_07). The shift hold repair
-  places 2,258 buffers, which the functional session does not see.
+- Shift hold at FF has little margin at the top: +0.3 ps on the output hold of `phy2_wr_valid`, which the top drives
+  straight from the partition's pin (signoff-top-h). Flat timing reads +4.1 ps of shift hold at FF, and the partition
+  alone +4.5 ps (`u_rx_buffer/write_overflow` into its synchronizer). The `read_lap_error` path, +0.6 ps flat on the
+  release 1.0 layouts, gained its margin when the final stage swapped its launching register to RVT.
+- The top's functional setup after the shift hold repair rests on the final stage's threshold swaps. On the resized
+  partition's views the routed estimate read +0.8 ps and 13 swaps took it to +33.9 ps (run record jvu_channel_12); on
+  the release layout it read -55.8 ps (run record jvu_top_07). The shift hold repair places 2,511 buffers (2,258 on
+  the release layout), which the functional session does not see.
 - The sign-off command's hold at the partitions' pins rests on the partitions' Liberty views, whose arcs have one
   delay table each, which does not follow the shortest path. The flow now writes hold views (each clock-to-output table moved to the
   output's earliest arrival) and the top's hold repair reads them, which took flat hold at the macros' write data from
   -32.7 / -64.3 ps (func / shift, FF) to met. The sign-off command still reads the one-table views, so flat timing
   stands in for hold across the partition pins.
-- Partition utilization, 54.3% against 54%. The PHY inputs, timed from the `ch_clk` pin, need about 160 ps of hold
-  delay each inside the partition (about 90 um2). An earlier capture clock for the PHY registers and fixed delay-cell
-  chains were tried and saved under 6 um2 (run record jvu_channel_10). Delay cells in RVT for every hold repair gave
-  53.9% after routing but took functional setup to -53.2 ps on the routed estimate, because the shift repair puts a
-  whole delay cell on port paths that need a few picoseconds. Resizing the 2,181 hold buffers ahead of scan inputs to
-  the smallest delay cell that holds, by ECO routing in the partition's final stage, gave 53.3% (5,126 um2), but the
-  sign-off command's slack check then read -0.38 ps of shift hold at FF on the `read_lap_error` path above. With the
-  final hold swaps also allowed on the launching register, a hand-run of those sessions on the resized layout passed
-  the slack check (setup +29.0 ps, hold +4.5 ps). Both changes are backed out (b60e707) until both levels are built
-  and signed off on them (run record jvu_channel_11).
+- Partition utilization is met at 53.3% with little room: the PHY inputs, timed from the `ch_clk` pin, need about
+  160 ps of hold delay each inside the partition, and the final stage resizes the 2,181 hold buffers ahead of scan
+  inputs by ECO routing, which reroutes every signal net of the partition (run records jvu_channel_10 to 12).
 - The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
-  registers run up to 95 ps ahead of the top's macros, and the top's shift hold repair pays for it with 2,258 buffers.
+  registers run ahead of the top's macros (up to 95 ps on the release layout), and the top's shift hold repair pays
+  for it with 2,511 buffers.
 - The top drives some partition inputs with long wires: on the routed estimate their slew at the pin reached 987 ps at
   SS (`u_channel3/seq_scalar[1]`). The sign-off command does not check slew at a hardened block's pins, and the
   partition's views do not limit it, so flat timing is the only judge there.
