@@ -77,6 +77,10 @@ jvu_channel_12.
 - The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
   registers run ahead of the top's macros (up to 95 ps on the release layout), and the top's shift hold repair pays
   for it with 2,511 buffers.
+- The partition's floorplan sizes its core from the synthesized cell area at the target utilization, so the outline
+  of 111.456 x 90.180 um holds only while the netlist keeps its size. The trial build of the C4 change above grew by
+  66 cells and got one more row (111.456 x 90.450 um, 10,081 um2 against the 10,052 um2 goal). The outline has to be
+  fixed in the floorplan stage before any RTL change is laid out.
 - The top drives some partition inputs with long wires: on the routed estimate their slew at the pin reached 987 ps at
   SS (`u_channel3/seq_scalar[1]`). The sign-off command does not check slew at a hardened block's pins, and the
   partition's views do not limit it, so flat timing is the only judge there.
@@ -108,8 +112,10 @@ jvu_channel_12.
   still shows the idle level from before the reset for two more core cycles, and the top ends the flush on it while
   the channel is in reset. This breaks the rule that a partition holds its idle and flushed levels low while it sees
   `stat_ch_reset` (specification, Protocol rules set by the models). Adding `~ch_in_reset` to the quiet term
-  made `resets` pass on seeds 1 to 12 and the C4 case on 39 of seeds 1 to 40 in a bench run on the RTL alone. It is
-  not applied, since it needs both levels laid out again.
+  made `resets` pass on seeds 1 to 12 and the C4 case on 39 of seeds 1 to 40 in a bench run on the RTL alone. A trial
+  build with that change, and with the two weaknesses of the bench below mended, passed both on every seed and was
+  laid out at both levels, but the sign-off command failed the partition on its die area goal (run record
+  jvu_channel_13), so the change is not applied.
 - Listed weakness of the bench: with that change, C4 seed 11 fails on "command or write word from a partition whose
   channel side is in reset", because `ch_rst_n0` is asserted exactly on a `ch_clk0` edge, which the PHY model counts
   as the first reset edge and the RTL's synchronizer does not. The abort timing check also measures the minimum reset
