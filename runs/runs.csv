@@ -50,3 +50,5 @@ jvu_top_08_route,jvu_top,route,0.8,0,20.1,0,,,280eec7,top laid out again on the 
 signoff-channel-p,jvu_channel,signoff,29.0,0,4.5,0,0,5087,280eec7,whole run inside make signoff from a clean clone with the scan hold buffers resized: SIGNOFF PASS; utilization 53.28%; runs/jvu_channel_12
 signoff-top-h,jvu_top,signoff,33.9,0,0.3,0,0,3459,280eec7,whole run inside make signoff on the resized partition: SIGNOFF PASS; every project check passes; runs/jvu_channel_12
 signoff-channel-trial-c4,jvu_channel,signoff,42.6,0,6.5,0,0,5121,280eec7+trial,trial build with the drain status RTL change and bench changes: SIGNOFF FAIL on the die area goal (10081 um2 against 10052) since the floorplan sized the core from 66 more cells; stopped; runs/jvu_channel_13
+release-channel-c,jvu_channel,release,29.0,0,4.5,0,0,5087,c97165f,signoff run --release on the partition of the resized-partition run: SIGNOFF PASS (28 passed); runs/release_1_1
+release-top-b,jvu_top,release,33.9,0,0.3,0,0,3459,c97165f,signoff run --release on the top: SIGNOFF PASS (30 passed); runs/release_1_1

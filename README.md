@@ -13,11 +13,11 @@ The routed `jvu_top` of commit 280eec7 (490.8 x 171.7 um), drawn from its GDS by
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: `make signoff` from a clean clone at 280eec7 gives SIGNOFF PASS on both levels (signoff-channel-p,
-signoff-top-h), and every project check passes, the partition's utilization (53.3%) included.** That run, which began
-at 244129b and took 280eec7 before its first top stage, is recorded in runs/jvu_channel_12. Release 1.0 is still
-commit 081c144, whose partition misses utilization at 54.3%, since `signoff run --release` has not been run on the
-layouts of 280eec7 (runs/release_1_0). Open items are below.
+**Status: release 1.1 is commit c97165f. Both levels give SIGNOFF PASS in `make signoff` of its files (signoff-channel-p,
+signoff-top-h), with every project check passed, the partition's utilization (53.3%) included, and in `signoff run
+--release` (release-channel-c, release-top-b).** The `make signoff` run began at 244129b and took 280eec7 before its
+first top stage (run record jvu_channel_12). The release runs are recorded in runs/release_1_1. Open items, none of
+which a check fails, are below.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ signoff-channel-p and signoff-top-h are the sign-off command's runs inside `make
 280eec7 (run record jvu_channel_12), and the project's checks, which name their make target, come from the same run.
 Its partition has the scan hold buffers resized and the launching registers swapped in its final stage (run record
 jvu_channel_11). The release 1.0 figures are in runs/release_1_0. Run records are in `runs/`, the latest being
-jvu_channel_12.
+jvu_channel_13 and release_1_1.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
