@@ -72,7 +72,7 @@ set_false_path -hold -from [get_ports ch_rst_n]
 # crossings
 # Every crossing between the two domains is bounded to 1000 ps of data path and has no hold check:
 # a synchronizer's first stage may sample either value, and buffer entries are read only after the
-# synchronized write pointer has passed them.
+# synchronized write pointer has passed them and change only while the other side cannot read them.
 
 # Gray-coded pointers of the receive buffer
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ch_clk] \
@@ -81,6 +81,11 @@ set_false_path -hold -from [get_clocks ch_clk] -to [get_pins {u_rx_buffer/u_writ
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] \
     -to [get_pins {u_rx_buffer/u_read_pointer_sync/stage1*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_rx_buffer/u_read_pointer_sync/stage1*/D}]
+
+# the receive buffer's core side held, into the channel side, which clears its write side only while it sees it
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] \
+    -to [get_pins {u_rx_buffer/u_read_held_sync/stage1*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_rx_buffer/u_read_held_sync/stage1*/D}]
 
 # Gray-coded pointers of the transmit buffer
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] \

@@ -99,6 +99,7 @@ module jvu_channel (
   logic ch_lead;
   logic ch_buffer_reset;
   logic ch_discard;
+  logic ch_hold;
 
   jvu_reset_sync u_ch_reset_sync (
     .clock(ch_clock),
@@ -185,6 +186,7 @@ module jvu_channel (
   logic [130:0] rx_read_data;
   logic         rx_read_take;
   logic         rx_lap_error;
+  logic         rx_write_clear;
 
   assign core_buffer_reset = core_reset | buffer_hold;
 
@@ -195,7 +197,8 @@ module jvu_channel (
   jvu_rx_buffer u_rx_buffer (
     .scan_en(scan_en),
     .write_clock(ch_clock),
-    .write_reset(ch_buffer_reset),
+    .write_hold(ch_buffer_reset | ch_hold),
+    .write_clear(rx_write_clear),
     .write_valid(decoded_valid),
     .write_data({decoded_missing, decoded_uncorrectable, decoded_corrected, decoded_data}),
     .write_overflow(rx_overflow),
@@ -358,19 +361,23 @@ module jvu_channel (
   );
 
   // channel status toward the core side
-  logic ch_hold;
-  logic ch_in_reset;
-  logic ch_flush_seen;
-  logic ch_active;
+  logic       ch_in_reset;
+  logic       ch_flush_seen;
+  logic       ch_active;
+  logic [1:0] rx_cleared;
 
+  // ch_hold stays high until the receive buffer's write side has been cleared for two edges in this hold, so that its
+  // cleared pointer reaches the core side's synchronizer before the release does.
   always_ff @(posedge ch_clock) begin
     if (ch_reset) begin
       ch_hold <= 1'b1;
       ch_in_reset <= 1'b1;
       ch_flush_seen <= 1'b0;
       ch_active <= 1'b0;
+      rx_cleared <= 2'b00;
     end else begin
-      ch_hold <= ch_reset_early | ch_core_reset;
+      ch_hold <= ch_reset_early | ch_core_reset | (ch_hold & ~rx_cleared[1]);
+      rx_cleared <= ch_hold ? {rx_cleared[0], rx_cleared[0] | rx_write_clear} : 2'b00;
       ch_in_reset <= ch_reset_early;
       ch_flush_seen <= ch_flush;
       ch_active <= rx_busy | rx_word_valid | decoded_valid | rx_write_nonempty | tx_busy | tx_head_valid;

@@ -5,7 +5,8 @@ module jvu_rx_buffer #(
 
   // channel side
   input  logic             write_clock,
-  input  logic             write_reset,
+  input  logic             write_hold,
+  output logic             write_clear,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_overflow,
@@ -24,6 +25,17 @@ module jvu_rx_buffer #(
 
   localparam int DEPTH = BUFFER_DEPTH;
 
+  // The write side is cleared only while the core side is seen stopped, so that no entry or pointer that the core side
+  // may still read changes. write_clear is that side's read_reset through a synchronizer.
+  logic       read_held;
+
+  jvu_sync u_read_held_sync (
+    .clock(write_clock),
+    .reset(1'b0),
+    .data_in(read_held),
+    .data_out(write_clear)
+  );
+
   // write pointer
   logic [3:0] read_gray;
   logic [2:0] write_index;
@@ -39,7 +51,7 @@ module jvu_rx_buffer #(
   assign write_position_next = (write_position == 4'd11) ? 4'd0 : write_position + 4'd1;
 
   always_ff @(posedge write_clock) begin
-    if (write_reset) begin
+    if (write_clear) begin
       write_index <= 3'd0;
       write_lap <= 1'b0;
       write_gray <= 4'd0;
@@ -52,18 +64,18 @@ module jvu_rx_buffer #(
 
   jvu_sync #(.WIDTH(4)) u_read_pointer_sync (
     .clock(write_clock),
-    .reset(write_reset),
+    .reset(write_clear),
     .data_in(read_gray),
     .data_out(read_gray_sync)
   );
 
-  // overflow, ten or more ahead
+  // overflow, ten or more ahead, not judged while the channel side holds, since the core side then clears its pointer
   assign read_position_sync = pointer_position(read_gray_sync);
   assign write_distance = (write_position >= read_position_sync) ? write_position - read_position_sync : write_position + 4'd12 - read_position_sync;
   assign write_nonempty = write_distance != 4'd0;
 
   always_ff @(posedge write_clock) begin
-    if (write_reset) begin
+    if (write_clear || write_hold) begin
       write_overflow <= 1'b0;
     end else if (write_distance >= 4'd10) begin
       write_overflow <= 1'b1;
@@ -79,17 +91,14 @@ module jvu_rx_buffer #(
 
     jvu_clock_gate u_clock_gate (
       .clock(write_clock),
-      .enable((write_valid && write_index == 3'(i)) || write_reset),
+      .enable(write_valid && write_index == 3'(i)),
       .scan_en(scan_en),
       .gated_clock(entry_clock)
     );
 
+    // no reset, since the core side may still read an entry while the channel side is in reset
     always_ff @(posedge entry_clock) begin
-      if (write_reset) begin
-        entry_value <= '0;
-      end else begin
-        entry_value <= {write_lap, write_data};
-      end
+      entry_value <= {write_lap, write_data};
     end
 
     assign entry[i] = entry_value;
@@ -128,6 +137,11 @@ module jvu_rx_buffer #(
       read_lap <= (read_index == 3'd5) ? ~read_lap : read_lap;
       read_gray <= pointer_gray(read_position_next);
     end
+  end
+
+  // high from the first edge of read_reset, when the read pointer is cleared, until reading may start again
+  always_ff @(posedge read_clock) begin
+    read_held <= read_reset;
   end
 
   always_ff @(posedge read_clock) begin

@@ -92,6 +92,11 @@ reason = "channel-domain status levels and toggles, sampled by the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_buffer.read_held"]
+reason = "the receive buffer's core side held with its read pointer cleared, sampled by the channel side, which clears the write side only while it sees it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["fill_lead", "fill_flush"]
 to = ["u_lead_sync.stage1", "u_flush_sync.stage1"]
 modes = ["func"]
@@ -120,7 +125,7 @@ reason = "channel reset state, carried into the core domain to hold the buffers'
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_buffer.entry"]
-reason = "receive buffer entries, read only after the synchronized write pointer has passed them"
+reason = "receive buffer entries, read only after the synchronized write pointer has passed them; they have no reset, and the write pointer is cleared only while the core side is seen held"
 
 [[crossing]]
 scheme = "qualified"
