@@ -410,6 +410,12 @@ unexpected. So that none of them falls in a due cycle of a new burst, ``jvu_phy_
 cycles after the channel reset ends (the longest PHY latency of 63 cycles plus the longest burst of 16), and
 ``stat_drained`` stays low for that time. By then the last word of any earlier burst has been due.
 
+The receive buffer's entries have no reset, because the core side may still read an entry until it sees the channel
+side's hold level. The write side keeps its pointers until it sees, through a synchronizer, that the core side has
+stopped and cleared its read pointer, and clears them while it sees that. The hold level stays high until the write
+side has been cleared at two ``ch_clk`` edges, so the cleared write pointer reaches the core side's synchronizer ahead
+of the release. The write side judges no overflow while it holds, because the core side clears its read pointer then.
+
 An IOP or FRED in progress is not affected by a channel reset. No LOAD or STORE starts while the top sees
 ``stat_ch_reset`` of any channel, which is also high out of a core reset until the partition has seen the channel
 side's state (see Minimum reset lengths), and no LOAD starts while any channel is not drained. A LOAD or STORE that
@@ -661,8 +667,9 @@ Crossings
 Each crossing between clocks (each Gray pointer bit, the buffer entry data, ``fill_lead``, and the reset, status and
 handshake synchronizers) has ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``, each with
 its reason in the constraints. OpenSTA has no ``-datapath_only``. A buffer entry is read only after the synchronized
-write pointer has passed it. The transmit buffer's entries have no reset, so none of them changes while the channel side
-may still read it (see Core reset). No bit of ``CONTROL`` crosses, because each read command carries its latency in its
+write pointer has passed it. Neither buffer's entries have a reset, and each write side clears its pointers only while
+it sees that the other side has stopped reading, so no entry or write pointer changes while the other side may still
+read it (see Channel reset and Core reset). No bit of ``CONTROL`` crosses, because each read command carries its latency in its
 transmit entry, and the partition's ``phy_latency`` pin is a ``core_clk`` input.
 
 A synchronizer samples a Gray pointer correctly only if successive changes, at least one source period apart, reach it

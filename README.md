@@ -96,11 +96,12 @@ release 1.0 figures are in runs/release_1_0 and the release 1.1 figures in runs/
   busy and flush levels with a four-cycle filter, and the top aborts on a channel reset only while a transfer is open.
   The bench cases of C2, C4 and C5 (`lead_after_channel_reset`, `reset_at_flush_end`, `core_reset_in_flush`) pass,
   `reset_at_flush_end` on seeds 1 to 40.
-- On a channel reset, the receive buffer's write side is cleared at the third `ch_clk` edge after `ch_rst_nN` falls,
-  two edges after the channel side raises its hold level. The core side stops taking words once that level has passed
-  its two-stage synchronizer, at most two `core_clk` edges after it rises, so its last take comes at least 148 ps
-  (2,500 less 2,352 ps) before the clear. This margin rests on the clock periods, and no timing check or bench case
-  covers it.
+- In a core reset, the receive buffer's core side clears its read pointer at the first `core_clk` edge, before the
+  channel side has seen the reset, so the channel side's overflow flag can rise for a few cycles from a pointer caught
+  in its change. The channel side clears the flag once its copy of the core reset rises, at most 4.75 ns after
+  `core_reset`, and with the crossing at its 1.0 ns bound the cleared flag reaches the core side's synchronizer at
+  most 5.75 ns after `core_reset` rises, while that synchronizer is still held by the 10 ns minimum core reset. This
+  rests on the minimum reset length, and no bench case shows it.
 - Weaknesses of the bench cases of release 1.2 are listed in runs/release_1_2_bench: `store_at_reset_release` shows
   the release 1.1 fault in 1 of 84 trials, the functional part of `core_reset_in_fill` passes on release 1.1 in
   zero-delay simulation (its entry check fails there), `skew_lead` depends on the clock phases, `ring_reset` accepts
