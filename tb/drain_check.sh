@@ -6,7 +6,8 @@ mkdir -p $out
 files=$(python3 -c "import json; d = json.load(open('designs/jvu_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module jvu_tb -j ${JOBS:-2} \
   --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $out -o bench \
-  $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $files tb/jvu_drain_check.sv tb/jvu_tx_buffer_check.sv > $out/build.log 2>&1
+  $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $files tb/jvu_drain_check.sv tb/jvu_tx_buffer_check.sv \
+  tb/jvu_rx_buffer_check.sv > $out/build.log 2>&1
 
 failed=0
 total=0
