@@ -3407,6 +3407,81 @@ module jvu_tb;
     note("core_reset_in_fill done");
   endtask
 
+  // rx_clear_in_fill: ch_clk1 at 1241 ps, and a reset of channel 1 of 52 of its cycles (64.5 ns) in each of 48 LOADs
+  // of 113 rows at full rate; after each abort no channel shows an overflow in STATUS or ERROR
+  localparam int RX_CLEAR_TRIALS = 48;
+  localparam int RX_CLEAR_RESET_CYCLES = 52;
+  localparam realtime RX_CLEAR_LEAD = 0.3;
+
+  // time from an instant to the next core_clk edge, at or after it
+  function automatic real core_phase(realtime stamp);
+    real offset = stamp - core_edge;
+    return core_period * $ceil(offset / core_period - 0.0001) - offset;
+  endfunction
+
+  function automatic real phase_distance(real first, real second);
+    real distance = first > second ? first - second : second - first;
+    return distance < core_period - distance ? distance : core_period - distance;
+  endfunction
+
+  task automatic run_rx_clear_in_fill();
+    logic [31:0] value;
+    real phase;
+    real lowest = core_period;
+    real highest = 0.0;
+    int id;
+    channel_period = '{1.250, 1.241, 1.250, 1.250};
+    channel_phase = '{0.0, 0.3, 0.6, 0.9};
+    phy_latency = 12;
+    fill_dram(0, 8192);
+    start_run();
+    offer_gap_max = 0;
+    for (int trial = 0; trial < RX_CLEAR_TRIALS; trial++) begin
+      real target = trial * core_period / RX_CLEAR_TRIALS;
+      int first_word = delivered_count[1];
+      offer_load(trial % 4, random_range(0, 8192 - 128), 0, 113);
+      wait_words(1, 36 + trial % 12);
+
+      // Each ch_clk1 edge lies 65 ps nearer its next core_clk edge than the one before, so within 19 cycles one lies
+      // within 33 ps of the trial's phase. The reset is asserted just ahead of that edge.
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        @(posedge ch_clk1);
+        phase = core_phase($realtime + channel_period[1]);
+        if (phase_distance(phase, target) <= 0.033)
+          break;
+      end
+      lowest = phase < lowest ? phase : lowest;
+      highest = phase > highest ? phase : highest;
+      note($sformatf("rx_clear_in_fill trial %0d: ch_clk1 edge %0.3f ns before a core_clk edge, %0d words into the LOAD",
+                     trial, phase, delivered_count[1] - first_word));
+      pulse_channel_reset(1, channel_period[1] - RX_CLEAR_LEAD, RX_CLEAR_RESET_CYCLES);
+      wait_idle("rx_clear_in_fill", 20000);
+      if (idle_timeout)
+        finish_run();
+
+      ring_read(8'h02, value);
+      if (value[19:16] != 0)
+        error($sformatf("rx_clear_in_fill trial %0d: STATUS reads 0x%08h after the abort, overflow on channels 0x%0h",
+                        trial, value, value[19:16]));
+      ring_read(8'h03, value);
+      if (value[19:16] != 0) begin
+        error($sformatf("rx_clear_in_fill trial %0d: ERROR reads 0x%08h after the abort, overflow on channels 0x%0h",
+                        trial, value, value[19:16]));
+        ring_write(8'h03, 32'h000F_0000);
+      end
+    end
+
+    // a LOAD after the last reset is served
+    id = next_instruction_id();
+    offer_load(0, random_range(0, 8192 - 128), 0, 113);
+    wait_idle("rx_clear_in_fill", 20000);
+    expect_clean_load(id, "rx_clear_in_fill");
+    error_dropped_may = 4'hF;
+    word_error_events_uncertain = 1;
+    note($sformatf("rx_clear_in_fill done, %0d resets with ch_clk1 edges %0.3f to %0.3f ns before a core_clk edge",
+                   RX_CLEAR_TRIALS, lowest, highest));
+  endtask
+
   // main
   initial begin
     real value;
@@ -3430,6 +3505,7 @@ module jvu_tb;
       "skew_lead": run_skew_lead();
       "ring_reset": run_ring_reset();
       "core_reset_in_fill": run_core_reset_in_fill();
+      "rx_clear_in_fill": run_rx_clear_in_fill();
       "ecc", "fp_special", "overlap", "basic": run_case(test_name);
       "backpressure": run_backpressure();
       "ring": run_ring();
