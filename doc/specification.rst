@@ -703,12 +703,15 @@ The self-checking top-level testbench is written from this specification and the
 other than the RTL's author, and it also serves the partition (instance ``dut.u_channel0``). It sees bank writes through
 the macro model, which records each write in a package that the testbench reads, and it sees nothing else inside the
 design. A separate build of the same bench (``make check-fold``) adds one check bound into every FP lane: with two
-lanes, partials 0 and 1 are both full when the fold starts. Another (``make check-drain``) binds two checks into every
-partition: ``stat_drained`` is never high in a cycle in which ``stat_ch_reset`` is high, and no transmit buffer entry
+lanes, partials 0 and 1 are both full when the fold starts. Another (``make check-drain``) binds three checks into every
+partition: ``stat_drained`` is never high in a cycle in which ``stat_ch_reset`` is high, no transmit buffer entry
 changes at a ``core_clk`` edge while the channel side may read it (between its read pointer and the core side's
-write pointer, outside its buffer reset). It runs the sign-off runs and the cases ``skew_lead``, ``ring_reset`` and
-``core_reset_in_fill``. The sign-off command takes at most twelve runs of the bench, all under 40 seconds together, so
-several cases may share one run.
+write pointer, outside its buffer reset), and no receive buffer entry or write pointer changes while the core side may
+read it. For the receive buffer the core side is taken to read every written entry that it has not taken until a core
+reset, or until the second ``core_clk`` edge at or after the rise of ``ch_hold`` plus the 1.0 ns crossing bound, and
+the write pointer may move only one step forward in that time. It runs the sign-off runs and the cases ``skew_lead``,
+``ring_reset``, ``core_reset_in_fill`` and ``rx_clear_in_fill``. The sign-off command takes at most twelve runs of the
+bench, all under 40 seconds together, so several cases may share one run.
 
 Each run that fills prints ``FIGURE pin_to_bank_cycles``, the worst pin-to-bank time of the run in core cycles as
 defined in Pin-to-bank bound, to two decimals. The sustained workload prints ``FIGURE fill_gbps``. It is 64 B times one
@@ -798,6 +801,12 @@ figure is printed to one decimal. A gapless fill reads exactly 51.2.
    * - ``core_reset_in_fill``
      - ``CONTROL`` and the PHY latency at 40, core resets of minimum length at random points of LOADs. ``ERROR`` and
        ``COUNT_WORD_ERRORS`` stay 0 after each reset and the next LOAD is served.
+   * - ``rx_clear_in_fill``
+     - ``ch_clk1`` at 1241 ps and a reset of channel 1 for 52 of its cycles in each of 48 LOADs of 113 rows at full
+       rate. The reset is placed so that the first ``ch_clk1`` edge after it falls at 48 phases across a ``core_clk``
+       period. After each abort ``STATUS`` and ``ERROR`` show no overflow, and a LOAD after the last reset is served.
+       The case runs in ``make check-drain``, once as it is and once each with ``ch_hold`` reaching the core side's
+       hold synchronizer 160 ps and 300 ps late.
    * - ``ring_busy``
      - Two requests to one vault in consecutive slots. The first completes and the second gets a busy response.
    * - ``ring_reset``
@@ -851,4 +860,6 @@ both levels, the two-lane fold assertion, and checks of the SLVT share, the chan
 floorplan and scan settings, which CI holds to their targets. Each such check is seen to fail once on a bad input,
 by ``make check-faults`` except the fold assertion, which failed nine of its twelve runs on a lane that never marks
 partial 1 full, and the drain and entry checks, which fail on an RTL without the in-reset drain term and with the
-transmit entries cleared by a core reset (run record release_1_2_bench).
+transmit entries cleared by a core reset (run record release_1_2_bench). The receive entry check fails on the RTL of
+release 1.2, whose receive entries and write pointer are cleared at the third ``ch_clk`` edge of a channel reset (run
+record release_1_3_bench).
