@@ -669,8 +669,8 @@ handshake synchronizers) has ``set_max_delay -ignore_clock_latency`` of 1.0 ns a
 its reason in the constraints. OpenSTA has no ``-datapath_only``. A buffer entry is read only after the synchronized
 write pointer has passed it. Neither buffer's entries have a reset, and each write side clears its pointers only while
 it sees that the other side has stopped reading, so no entry or write pointer changes while the other side may still
-read it (see Channel reset and Core reset). No bit of ``CONTROL`` crosses, because each read command carries its latency in its
-transmit entry, and the partition's ``phy_latency`` pin is a ``core_clk`` input.
+read it (see Channel reset and Core reset). No bit of ``CONTROL`` crosses, because each read command carries its
+latency in its transmit entry, and the partition's ``phy_latency`` pin is a ``core_clk`` input.
 
 A synchronizer samples a Gray pointer correctly only if successive changes, at least one source period apart, reach it
 in order. Each Gray pointer bus (four in each partition, 16 in all) therefore has a bit-to-bit spread of 200 ps or less,

@@ -143,9 +143,10 @@ check-fold:
 	$(call check_run,fold-check,env FOLD_CHECK_OUT=$(CHECKS)/fold_check tb/fold_check.sh)
 
 # checks bound inside the partitions, in a build of the bench of its own: no stat_drained beside stat_ch_reset at
-# the pins, and no transmit entry changed while the channel side may read it
-# It runs the sign-off bench's twelve runs and the cases skew_lead, ring_reset and core_reset_in_fill, for which the
-# sign-off bench, at most twelve runs, has no room.
+# the pins, no transmit entry changed while the channel side may read it, and no receive entry or write pointer
+# changed while the core side may read it
+# It runs the sign-off bench's twelve runs and the cases skew_lead, ring_reset, core_reset_in_fill and
+# rx_clear_in_fill, for which the sign-off bench, at most twelve runs, has no room.
 check-drain:
 	$(call check_run,drain-check,env DRAIN_CHECK_OUT=$(CHECKS)/drain_check tb/drain_check.sh)
 

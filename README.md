@@ -108,9 +108,12 @@ release 1.0 figures are in runs/release_1_0 and the release 1.1 figures in runs/
   either counter value after a normal answer to a write, and the abort timing check takes the end of a drain from the
   aborted result. With a start-up that waits for STATUS idle before the `CONTROL` write, `faults` failed on the mended
   RTL ("extra_word: channel 0 delivered no gap in mid-stream after channel 3 fell behind").
+- Weaknesses of the receive buffer's case and check are listed in runs/release_1_3_bench. The `STATUS` part of
+  `rx_clear_in_fill` never fired on release 1.2 (only `ERROR` showed the fault), only the `ch_hold` crossing is given
+  a delay (160 and 300 ps), and at 160 ps only two of the 48 reset phases reach the fault.
 - The sign-off bench holds at most twelve runs and no check bound inside the design, so the cases `skew_lead`,
-  `ring_reset` and `core_reset_in_fill`, the transmit entry check and the drain check run only in `make check-drain`,
-  and mutants do not meet them.
+  `ring_reset`, `core_reset_in_fill` and `rx_clear_in_fill`, the transmit and receive entry checks and the drain check
+  run only in `make check-drain`, and mutants do not meet them.
 - A STORE whose result has returned can still have words in a partition's transmit buffer, and a channel reset then
   discards them without an abort status. The specification says so (Channel reset).
 - `make model` needs more than one free core: on one core the message model runs past the check script's five-minute
@@ -132,7 +135,7 @@ repeats only the stages whose inputs changed.
 | `make views-jvu_channel`, `make views-jvu_top` | each level's LEF, and its Liberty at SS, TT and FF in `func` and in `shift`, one corner a session, and both modes joined in one view for each corner, which the top's sign-off reads for the partitions |
 | `make handoff` | both levels' hand-off views collected in `build/handoff/`, with the SDC of each mode as the final layout is timed (integration notes, Hand-off views) |
 | `make signoff` | both levels from RTL to GDS and views, `signoff run` on each level with its record, the project's checks and the hand-off views; it fails unless both verdicts are PASS or OPEN and every project check passes |
-| `make checks` | the project's own checks: floorplan and scan settings, design targets, four-state reset simulation, Gray-bus report, flat timing of both levels in both modes, clock targets, scan shift through every chain, the two-lane fold assertion, the drain and transmit entry checks bound in the partitions over the bench runs and the cases outside the sign-off bench, and the skewed-clock bench on the routed netlists |
+| `make checks` | the project's own checks: floorplan and scan settings, design targets, four-state reset simulation, Gray-bus report, flat timing of both levels in both modes, clock targets, scan shift through every chain, the two-lane fold assertion, the drain, transmit entry and receive entry checks bound in the partitions over the bench runs and the cases outside the sign-off bench, and the skewed-clock bench on the routed netlists |
 | `make check-faults` | each project check on a bad input, which it must fail for the expected reason |
 | `make model` | the Murphi models of the fill protocol (needs the `rumur` package and more than one free core) |
 
