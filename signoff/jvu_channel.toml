@@ -83,7 +83,8 @@ reason = "DLLx1 lockup latches where a scan chain passes from one clock domain t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_buffer.write_gray", "u_rx_buffer.read_gray", "u_tx_buffer.write_gray", "u_tx_buffer.read_gray"]
-reason = "Gray-coded buffer pointers, of which one bit changes at each step"
+gated_by = ["u_rx_buffer.u_read_held_sync.data_out", "u_hold_sync.data_out"]
+reason = "Gray-coded buffer pointers, of which one bit changes at each step; each side clears its pointer synchronizers while it sees the other side held, the core side through u_hold_sync and the channel side through u_read_held_sync"
 
 [[crossing]]
 scheme = "synchroniser"
