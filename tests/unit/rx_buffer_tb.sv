@@ -7,7 +7,8 @@ module rx_buffer_tb;
 
   logic write_clock = 0;
   logic read_clock = 0;
-  logic write_reset = 1;
+  logic write_hold = 1;
+  logic write_clear;
   logic read_reset = 1;
   logic write_valid = 0;
   logic [WIDTH-1:0] write_data = '0;
@@ -21,7 +22,8 @@ module rx_buffer_tb;
   jvu_rx_buffer dut (
     .scan_en(1'b0),
     .write_clock(write_clock),
-    .write_reset(write_reset),
+    .write_hold(write_hold),
+    .write_clear(write_clear),
     .write_valid(write_valid),
     .write_data(write_data),
     .write_overflow(write_overflow),
@@ -71,12 +73,14 @@ module rx_buffer_tb;
     write_valid = 0;
     @(posedge write_clock);
     #(DRIVE_DELAY);
-    write_reset = 1;
+    write_hold = 1;
     read_reset = 1;
     repeat (8) @(posedge write_clock);
     repeat (8) @(posedge read_clock);
+    if (write_clear !== 1'b1)
+      error("write side not cleared while the read side is in reset");
     #(DRIVE_DELAY);
-    write_reset = 0;
+    write_hold = 0;
     read_reset = 0;
     repeat (12) @(posedge write_clock);
     taken.delete();
