@@ -57,3 +57,9 @@ signoff-channel-q,jvu_channel,signoff,28.6,0,6.3,0,0,5078,99525b0,signoff run --
 jvu_top_08_first_final,jvu_top,final,11.1,0,15.3,0,0,55124,0f63d8c,release 1.2 top before the flat hold ECO: flat shift hold at FF -4.5 ps at u_regfile/u_sram_c2_b1_h1/u_ram/wd_in[48]; runs/jvu_top_08
 jvu_top_08_eco_final,jvu_top,final,10.6,0,15.3,0,0,55125,76381e9,delay cells at two macro write-data pins by ECO routing: flat shift hold at FF +6.0 ps; runs/jvu_top_08
 signoff-top-i,jvu_top,signoff,10.6,0,11.7,0,0,3375,76381e9,signoff run --record in a clean clone after the flat hold ECO: SIGNOFF PASS (29 passed); runs/jvu_top_08
+jvu_channel_15_release_1_3_final,jvu_channel,final,18.7,0,6.1,0,0,5096,8941c07,release 1.3 RTL (receive buffer handshake) laid out from synthesis: flow's final stage (setup and shift hold after the swaps); runs/jvu_top_09
+signoff-channel-r-first,jvu_channel,signoff,18.7,0,6.2,0,0,5058,3257498,signoff run --record: SIGNOFF FAIL (26 passed); crossings: pointer synchronizers' clears not under gated_by; runs/jvu_top_09
+signoff-channel-r,jvu_channel,signoff,18.7,0,6.2,0,0,5058,cf853aa,signoff run --record with the clears under gated_by: SIGNOFF PASS (27 passed); runs/jvu_top_09
+jvu_top_09_final,jvu_top,final,28.2,0,11.3,0,0,55138,8941c07,release 1.3 top from its floorplan on the new partition views: flow's final stage with the two delay cells; runs/jvu_top_09
+signoff-top-j-first,jvu_top,signoff,27.5,0,13.3,0,0,3388,cf853aa,signoff run --record started while the partition's run was still writing its report: SIGNOFF FAIL (28 passed); levels; runs/jvu_top_09
+signoff-top-j,jvu_top,signoff,27.5,0,13.3,0,0,3388,cf853aa,signoff run --record after the partition's run had passed: SIGNOFF PASS (29 passed); runs/jvu_top_09

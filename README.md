@@ -8,71 +8,70 @@ partitions under `jvu_top`, which holds the sequencer, the reduction tree, the r
 
 ![jvu_top layout](doc/jvu_top.png)
 
-The routed `jvu_top` of commit 76381e9 (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions
+The routed `jvu_top` of release 1.3 (490.8 x 171.7 um), drawn from its GDS by `flow/picture.py`: the four partitions
 (light blue) along the south edge, the 16 macros (orange) above them, the top's standard cells (green) in the band under
 the north ports and between the macros, the M8 and M9 supply straps (purple), the port strips (red) and the upper signal
 routing (grey). Fill and M1 to M3 are left out. The partition alone is in `doc/jvu_channel.png`.
 
-**Status: release 1.2 is the commit that records these runs. Both levels give SIGNOFF PASS (signoff-channel-q,
-signoff-top-i) in a clean clone laid out from the partition's synthesis (run record jvu_top_08), and every project
-check that had finished on these layouts passes.** `make checks` had passed every check up to the fold check. The
-drain check and the skewed-clock bench on the routed netlists were still running when the records were written; the
-drain check had passed its fifteen runs on the same RTL and bench in a build of its own. The partition's run was at 99525b0 and the top's at 76381e9, which changes only the top's final stage.
-The bench cases of the release's fixes, each run on the RTL of release 1.1 and on the mended RTL, are in
-runs/release_1_2_bench. `signoff run --release` was not run for this release. Release 1.1 is commit c97165f
-(runs/release_1_1). Open items, none of which a check fails, are below.
+**Status: release 1.3 is the commit that records these runs. Both levels give SIGNOFF PASS (signoff-channel-r,
+signoff-top-j), laid out from the partition's synthesis with the receive buffer's reset handshake (run record
+jvu_top_09), and every project check passes on these layouts.** `make checks` was run in three parts side by side with
+`CHECK_STRICT=1`, and `make check-drain` on the same RTL and bench. Both sign-off runs were at cf853aa, and the
+commits after it change only the unit bench of `make ci`, documents and records. The bench case and the check of the
+release's fix, each run on the RTL of release 1.2 and on the mended RTL, are in runs/release_1_3_bench. `signoff run --release`
+was not run for this release. Release 1.2 is commit 9614c8b (runs/jvu_top_08). Open items, none of which a
+check fails, are below.
 
 ## Targets and results
 
-signoff-channel-q and signoff-top-i are the sign-off command's runs with `--record` in that clone, as `make signoff`
-runs them, and the project's checks, which name their make target, come from `make checks` on the same layouts. The
-release 1.0 figures are in runs/release_1_0 and the release 1.1 figures in runs/release_1_1. Run records are in
-`runs/`, the latest being jvu_top_08 and release_1_2_bench.
+signoff-channel-r and signoff-top-j are the sign-off command's runs with `--record`, as `make signoff` runs them,
+and the project's checks, which name their make target, come from `make checks` on the same layouts. The figures of
+earlier releases are in runs/release_1_0, runs/release_1_1 and runs/jvu_top_08. Run records are in `runs/`, the
+latest being jvu_top_09 and release_1_3_bench.
 
 | target | specification | measured | source | verdict |
 |---|---|---|---|---|
-| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +28.6 ps | signoff-channel-q | met |
-| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +9.1 ps func (FF), +6.3 ps shift (FF) | signoff-channel-q | met |
-| setup at SS, top | as above | +10.6 ps | signoff-top-i | met |
-| hold, top, func and shift | as above | +14.2 ps func (FF), +11.7 ps shift (FF) | signoff-top-i | met |
-| flat timing of both levels, func | setup and hold met | setup +10.6 ps (SS), hold +9.1 ps (FF) | make check-flat-timing | met |
-| flat timing of both levels, shift | setup and hold met | hold +23.6 ps (SS), +6.0 ps (FF) | make check-flat-timing | met |
-| slew, capacitance, fanout | kit limits | within the limits | signoff-top-i, signoff-channel-q | met |
-| clock slew at register clock pins | 60 ps at TT | 56.4 ps top, 20.4 ps partition | signoff-top-i, signoff-channel-q | met |
-| `core_clk` skew in the partition | 80 ps | 24.6 ps SS, 22.0 ps FF (derated spread 64.7 ps at SS) | make check-clock-targets | met |
-| `core_clk` skew across both levels, register and macro clock pins | 100 ps | 80.1 ps SS, 67.2 ps FF (macros 437.4 to 478.0 ps at SS) | make check-clock-targets | met |
-| `core_clk` insertion | 600 ps | 534.3 ps SS, 340.1 ps FF | make check-clock-targets | met |
-| `ch_clk` skew in the partition | 80 ps | 20.7 ps SS, 16.1 ps FF | make check-clock-targets | met |
-| `ch_clk` insertion from the partition pin | 350 ps | 221.7 ps SS, 130.8 ps FF | make check-clock-targets | met |
-| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 186.3 ps and 31.5 ps at SS, 94.5 ps and 14.9 ps at FF | make check-gray (runs/gray_report_top_i.txt) | met |
-| partition utilization | 54% | 53.2% | make check-design-targets, signoff-channel-q | met |
-| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-q (goals) | met |
-| top die area | 84,272 um2 | 84,272 um2 | signoff-top-i (goals) | met |
-| static IR drop | 1% partition, 2% top | 0.16% partition, 1.10% top | signoff-channel-q, signoff-top-i | met |
-| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-q, signoff-top-i | met |
-| power on the workload | | 7.28 mW partition, 74.7 mW top with partitions and macros, at TT | signoff-channel-q, signoff-top-i | |
+| setup at SS, partition | 0 ps or more, 35 / 38 ps uncertainty, 5% OCV | +18.7 ps | signoff-channel-r | met |
+| hold, partition, func and shift | 0 ps or more, 8 ps uncertainty | +8.4 ps func (FF), +6.2 ps shift (FF) | signoff-channel-r | met |
+| setup at SS, top | as above | +27.5 ps | signoff-top-j | met |
+| hold, top, func and shift | as above | +13.3 ps func (FF), +13.3 ps shift (FF) | signoff-top-j | met |
+| flat timing of both levels, func | setup and hold met | setup +18.6 ps (SS), hold +8.1 ps (FF) | make check-flat-timing | met |
+| flat timing of both levels, shift | setup and hold met | hold +23.1 ps (SS), +6.0 ps (FF) | make check-flat-timing | met |
+| slew, capacitance, fanout | kit limits | within the limits | signoff-top-j, signoff-channel-r | met |
+| clock slew at register clock pins | 60 ps at TT | 36.5 ps top, 18.4 ps partition | signoff-top-j, signoff-channel-r | met |
+| `core_clk` skew in the partition | 80 ps | 24.7 ps SS, 18.1 ps FF (derated spread 65.3 ps at SS) | make check-clock-targets | met |
+| `core_clk` skew across both levels, register and macro clock pins | 100 ps | 54.5 ps SS, 45.1 ps FF (macros 448.6 to 479.1 ps at SS) | make check-clock-targets | met |
+| `core_clk` insertion | 600 ps | 515.8 ps SS, 321.1 ps FF | make check-clock-targets | met |
+| `ch_clk` skew in the partition | 80 ps | 13.9 ps SS, 10.1 ps FF | make check-clock-targets | met |
+| `ch_clk` insertion from the partition pin | 350 ps | 219.3 ps SS, 127.0 ps FF | make check-clock-targets | met |
+| Gray pointer buses, delay and bit spread | 1,000 ps, 200 ps | 184.3 ps and 17.7 ps at SS, 97.6 ps and 8.8 ps at FF | make check-gray (runs/gray_report_top_j.txt) | met |
+| partition utilization | 54% | 53.0% | make check-design-targets, signoff-channel-r | met |
+| partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-r (goals) | met |
+| top die area | 84,272 um2 | 84,272 um2 | signoff-top-j (goals) | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.10% top | signoff-channel-r, signoff-top-j | met |
+| DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-r, signoff-top-j | met |
+| power on the workload | | 7.25 mW partition, 74.6 mW top with partitions and macros, at TT | signoff-channel-r, signoff-top-j | |
 | reserved M6 tracks | every third open | 470 of 470 open in the partition's abstract, and 470 of 470 open across the whole partition row in the top's | make check-floorplan | met |
-| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.4% top | signoff-channel-q, signoff-top-i | met |
-| mutants | 26 of 30, 14 of 20 | 96.7% / 100% partition, 100% / 90% top | signoff-channel-q, signoff-top-i | met |
-| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-i, bench | met |
-| partition pin to bank write | 14 core cycles | 8.19 (bench), 11.01 (bench maximum, sign-off goal) (skewed-clock case on the RTL and the routed netlists) | signoff-top-i, make check-netlist-bench (not run on these layouts) | met |
-| launch spread of a row's words | 3 `ch_clk` cycles | 2.24 (bench), 2.60 (`skew_lead` in make check-drain) | signoff-top-i, make check-drain | met |
-| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-i, bench | met |
-| cells | about 27,000 partition, 17,000 top | 34,004 and 19,790 synthesized (FP_LANES = 2) | signoff-channel-q, signoff-top-i | |
+| coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.4% top | signoff-channel-r, signoff-top-j | met |
+| mutants | 26 of 30, 14 of 20 | 93.3% / 100% partition, 100% / 90% top | signoff-channel-r, signoff-top-j | met |
+| fill rate | 51.2 GB/s | 51.2 GB/s | signoff-top-j, bench | met |
+| partition pin to bank write | 14 core cycles | 8.19 (bench), 11.01 (bench maximum, sign-off goal) (skewed-clock case on the RTL and the routed netlists) | signoff-top-j, make check-netlist-bench | met |
+| launch spread of a row's words | 3 `ch_clk` cycles | 2.24 (bench), 2.60 (`skew_lead` in make check-drain) | signoff-top-j, make check-drain | met |
+| FRED latency, two lanes | 330 cycles | 286 cycles | signoff-top-j, bench | met |
+| cells | about 27,000 partition, 17,000 top | 33,866 and 19,790 synthesized (FP_LANES = 2) | signoff-channel-r, signoff-top-j | |
 
 ## Open items
 
-- Shift hold at FF has the least margin of any check: +11.7 ps at the top (signoff-top-i), +6.3 ps in the
-  partition alone (signoff-channel-q), and +6.0 ps in flat timing of both levels. Flat timing first read -4.5 ps at one
-  macro write-data pin, which the top alone read as met, and the top's final stage now puts a delay cell at that pin
-  and at the next one, at +2.7 ps (run record jvu_top_08).
-- The top's functional setup has +10.6 ps after the final stage, which needed no threshold swap on this layout.
+- Shift hold at FF has the least margin of any check: +6.2 ps in the partition alone (signoff-channel-r), +6.0 ps in
+  flat timing of both levels, and +13.3 ps at the top (signoff-top-j). On the release 1.2 layout flat timing read
+  -4.5 ps at one macro write-data pin, which the top alone read as met, so the top's final stage puts a delay cell at
+  that pin and at the next one (run record jvu_top_08). It still does so on this layout.
 - The sign-off command's hold at the partitions' pins rests on the partitions' Liberty views, whose arcs have one
   delay table each, which does not follow the shortest path. The flow writes hold views (each clock-to-output table
   moved to the output's earliest arrival) and the top's hold repair reads them. The sign-off command still reads the
   one-table views, so flat timing stands in for hold across the partition pins.
-- Partition utilization is met at 53.2% with little room: the PHY inputs, timed from the `ch_clk` pin, need
-  about 160 ps of hold delay each inside the partition, and the final stage resizes the 2,124 hold buffers ahead of
+- Partition utilization is met at 53.0% with little room: the PHY inputs, timed from the `ch_clk` pin, need
+  about 160 ps of hold delay each inside the partition, and the final stage resizes the 2,114 hold buffers ahead of
   scan inputs by ECO routing, which reroutes every signal net of the partition.
 - The partitions' `scan_clk` pins are driven by placement buffers, not by a balanced tree, so in shift the partitions'
   registers run ahead of the top's macros, and the top's shift hold repair pays for it with buffers.
@@ -90,6 +89,12 @@ release 1.0 figures are in runs/release_1_0 and the release 1.1 figures in runs/
   the core reset ends, and that reaches the core side just after, is answered differently: the RTL performs it and the
   mutant answers it busy, and the protocol allows both, so no check at the ports tells them apart. No better test was
   found.
+- Mutant survivor 18 of the partition (`reset_early` of the channel reset synchronizer stuck at 0) is new in this
+  release. The channel side's hold and in-reset levels then rise two `ch_clk` edges later, with the synchronous
+  reset. Release 1.2 cleared the receive buffer before the core side stopped, and the bench caught the mutant by its
+  false overflows. With the reset handshake the buffers are right whenever the hold arrives, so the mutant only
+  delays the hold and `stat_ch_reset`, whose timing no bench check judges. No test for it was written in this
+  release, so it stands as a miss.
 - A reading of the fill protocol models against the RTL found places where the RTL follows a variant that the models
   showed faulty or a rule that they do not cover: `cmd_ready` depends only on `fill_flush` at the partition pin (the
   C3 variant, safe only through pipeline latency), `stat_drained` takes separate synchronizers for the channel side's
