@@ -1,5 +1,5 @@
 Release 1.3: the receive buffer's reset handshake, laid out from the partition's synthesis
-=========================================================================================
+==========================================================================================
 
 Both levels were laid out again from the partition's synthesis in the build folder of release 1.2, whose top
 synthesis was kept because the top's RTL did not change. The RTL mend is in 8941c07 and its bench case and check in
@@ -31,10 +31,11 @@ control into the accumulate adder (+18.7 ps, 28.6 ps in release 1.2), and the sh
 into the deskew queue (+6.2 ps).
 
 Mutant survivor 18 is new. It holds ``reset_early`` of the channel reset synchronizer at 0, so ``ch_hold`` and
-``ch_in_reset`` rise two ``ch_clk`` edges later, with ``ch_reset``. In release 1.2 the receive buffer's clear then
-came before the core side stopped and the bench saw false overflows. With the handshake the buffers are right at any
-hold delay, so the bench sees only a later hold and a later ``stat_ch_reset``, whose timing it does not judge. No test
-was written for it in this release.
+``ch_in_reset`` rise two ``ch_clk`` edges later, with ``ch_reset``. Release 1.2's sign-off run caught it, and that
+run's mutant log was not kept. By reading the RTL, the hold then rose at the edge at which release 1.2 cleared the
+receive buffer, so the core side could take cleared entries, which is the likely way it was caught. With the handshake
+the buffers are right at any hold delay, so the bench sees only a later hold and a later ``stat_ch_reset``, whose
+timing it does not judge. No test was written for it in this release.
 
 Top
 ---
@@ -61,20 +62,20 @@ reduction tree (+13.3 ps). The top's mutant survivors are 103 and 106, as in rel
 Figures of the signed-off layouts
 ---------------------------------
 
-=====================================  =====================  =====================  =====================
-figure                                 partition              top                    release 1.2 (p / t)
-=====================================  =====================  =====================  =====================
-sign-off verdict                       SIGNOFF PASS, 27       SIGNOFF PASS, 29            PASS 27 / PASS 29
-setup at SS                            +18.7 ps               +27.5 ps              +28.6 / +10.6 ps
-hold at FF, func / shift               +8.4 / +6.2 ps         +13.3 / +13.3 ps               +9.1 / +6.3, +14.2 / +11.7 ps
-clock slew at TT                       18.4 ps                36.5 ps               20.4 / 56.4 ps
-static IR drop                         0.18%                  1.10%                 0.16 / 1.10%
-power on the workload, TT              7.25 mW                74.6 mW              7.28 / 74.7 mW
-cell area                              5,057.7 um2            3,388.2 um2               5,077.8 / 3,375.1 um2
-die area (goal)                        10,051 (10,052) um2    84,272 (84,272) um2                10,051 / 84,272 um2
-coverage, lines / branches             99.1 / 99.0%           99.6 / 99.4%              99.1 / 99.0, 99.6 / 99.4%
-mutants, all / control                 93.3 / 100%            100 / 90%                96.7 / 100, 100 / 90%
-=====================================  =====================  =====================  =====================
+==========================  ===================  ===================  =============================
+figure                      partition            top                  release 1.2, partition / top
+==========================  ===================  ===================  =============================
+sign-off verdict            SIGNOFF PASS, 27     SIGNOFF PASS, 29     PASS 27 / PASS 29
+setup at SS                 +18.7 ps             +27.5 ps             +28.6 / +10.6 ps
+hold at FF, func / shift    +8.4 / +6.2 ps       +13.3 / +13.3 ps     +9.1 / +6.3, +14.2 / +11.7 ps
+clock slew at TT            18.4 ps              36.5 ps              20.4 / 56.4 ps
+static IR drop              0.18%                1.10%                0.16 / 1.10%
+power on the workload, TT   7.25 mW              74.6 mW              7.28 / 74.7 mW
+cell area                   5,057.7 um2          3,388.2 um2          5,077.8 / 3,375.1 um2
+die area (goal)             10,051 (10,052) um2  84,272 (84,272) um2  10,051 / 84,272 um2
+coverage, lines / branches  99.1 / 99.0%         99.6 / 99.4%         99.1 / 99.0, 99.6 / 99.4%
+mutants, all / control      93.3 / 100%          100 / 90%            96.7 / 100, 100 / 90%
+==========================  ===================  ===================  =============================
 
 Project checks
 --------------

@@ -48,9 +48,9 @@ latest being jvu_top_09 and release_1_3_bench.
 | partition utilization | 54% | 53.0% | make check-design-targets, signoff-channel-r | met |
 | partition die area | 10,052 um2 | 10,051 um2 | signoff-channel-r (goals) | met |
 | top die area | 84,272 um2 | 84,272 um2 | signoff-top-j (goals) | met |
-| static IR drop | 1% partition, 2% top | 0.18% partition, 1.10% top | signoff-channel-r, signoff-top-j | met |
+| static IR drop | 1% partition, 2% top | 0.18% partition, 1.10% top (estimate, as for power) | signoff-channel-r, signoff-top-j | met |
 | DRC, LVS, routing | clean | clean, 0 router violations, both levels | signoff-channel-r, signoff-top-j | met |
-| power on the workload | | 7.25 mW partition, 74.6 mW top with partitions and macros, at TT | signoff-channel-r, signoff-top-j | |
+| power on the workload | | 7.25 mW partition, 74.6 mW top with partitions and macros, at TT (estimate: the macros count only as their views state) | signoff-channel-r, signoff-top-j | |
 | reserved M6 tracks | every third open | 470 of 470 open in the partition's abstract, and 470 of 470 open across the whole partition row in the top's | make check-floorplan | met |
 | coverage | 90% lines and branches | 99.1% / 99.0% partition, 99.6% / 99.4% top | signoff-channel-r, signoff-top-j | met |
 | mutants | 26 of 30, 14 of 20 | 93.3% / 100% partition, 100% / 90% top | signoff-channel-r, signoff-top-j | met |
@@ -91,8 +91,8 @@ latest being jvu_top_09 and release_1_3_bench.
   found.
 - Mutant survivor 18 of the partition (`reset_early` of the channel reset synchronizer stuck at 0) is new in this
   release. The channel side's hold and in-reset levels then rise two `ch_clk` edges later, with the synchronous
-  reset. Release 1.2 cleared the receive buffer before the core side stopped, and the bench caught the mutant by its
-  false overflows. With the reset handshake the buffers are right whenever the hold arrives, so the mutant only
+  reset. Release 1.2's sign-off run caught it, most likely (by reading the RTL) through that release's clear of the
+  receive buffer at the edge at which the late hold rose. With the reset handshake the buffers are right whenever the hold arrives, so the mutant only
   delays the hold and `stat_ch_reset`, whose timing no bench check judges. No test for it was written in this
   release, so it stands as a miss.
 - A reading of the fill protocol models against the RTL found places where the RTL follows a variant that the models
