@@ -113,7 +113,8 @@ drove the removed ``write_reset`` port::
     %Error-PINNOTFOUND: tests/unit/rx_buffer_tb.sv:24:6: Pin not found: 'write_reset'
 
 The bench now drives ``write_hold`` with the read side's reset and checks that the write side is cleared before the
-release (f3b1bd5); its 20 cases pass. CI_RESULT
+release (f3b1bd5); its 20 cases pass. ``.ci/run`` in a new clean clone at f3b1bd5, with an empty HOME, then
+passed in 4,046 s.
 
 Not run
 -------
